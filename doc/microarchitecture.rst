@@ -1,0 +1,154 @@
+Microarchitecture
+=================
+
+This chapter gives the handshakes between the units of ``cic_core``. Every
+signal is on ``core_clk`` and active high unless its name ends in ``_n`` or
+``_ni``. A pulse lasts one cycle. "Cycle n" is the cycle that ends at the
+n-th rising edge.
+
+Clocks and resets
+-----------------
+
+``clock_reset`` makes the link clock, the tick and the domain resets.
+
+* ``link_clk_o`` is ``clk_i`` divided by three, 50% duty, rising with a
+  rising edge of ``clk_i``. In test mode it is ``clk_i`` (static mux).
+* ``fe_clk_o`` is the divided clock itself, for the pad.
+* ``link_tick_o`` is high in the core cycle that starts at a link edge. The
+  link-domain port registers change at that edge, so a core register that
+  loads them when the tick is high has one full core period.
+* ``spi_clk_o`` is ``spi_sclk_i``, or ``clk_i`` in test mode.
+* ``core_rst_no``, ``link_rst_no`` and ``spi_rst_no`` assert with ``rst_ni``
+  and are released through a synchronizer in their domain. In test mode they
+  are held inactive. The SPI domain is released at the first rising edge of
+  ``spi_cs_ni`` after the core-domain release, so the slave sees no partial
+  frame.
+
+Link receiver and event control
+-------------------------------
+
+Each ``link_rx`` holds a 4-bit port register on ``link_clk``. The core side
+loads it in each tick cycle.
+
+* ``busy_o`` is high in a tick cycle whose sample belongs to a frame that
+  has already started. ``event_ctrl`` raises ``start_i`` only in a tick cycle
+  with ``busy_o`` low, and the sample of that cycle is bits 0 to 3 of the
+  frame.
+* ``slot_i`` comes with ``start_i``: 0 to 6, or 7 to discard the frame.
+* The receiver writes 34 words to addresses ``34 * slot + word`` (word 0 and
+  1 the strip row, then two words a pixel row, bits 0 to 63 first). Each
+  ``wr_en_o`` pulse is one word and is never refused.
+* ``done_o`` pulses once a frame is complete: after its last word is written,
+  or after its last sample when discarded.
+
+``event_ctrl`` keeps the trigger port register on ``link_clk``, the link
+cycle count, a 16-entry trigger queue, the slot ring and a 16-entry event
+queue.
+
+* A trigger (sampled high in a tick cycle) gets an entry and ``trigger_o``
+  pulses, or with 16 entries held ``trigger_refused_o`` pulses.
+* For each chip it starts the chip's next entry when ``busy_o`` is low in a
+  tick cycle and ``count - T >= max(2, d)``. The first chip to start an
+  entry chooses its slot for all eight (no slot when the ring is full or
+  ``hold_i`` is high). Several chips may start one entry in the same cycle.
+* An entry leaves the trigger queue when all eight ``done_o`` have come for
+  it, and goes into the event queue. With the event queue full the event is
+  lost: ``event_lost_o`` pulses and its slot is freed.
+* The event queue is read by both clusterizers in order, each with its own
+  pointer: ``*_evt_valid_o`` with number and slot, ``*_evt_take_i`` pulses
+  when that clusterizer takes it. An entry leaves when both have taken it.
+* ``*_evt_release_i`` pulses when a clusterizer has read a slotted event
+  completely. Slots are freed in order, once both have released.
+* ``slots_free_o`` is high when every slot is free and no receiver is
+  writing.
+* ``clear_i`` frees every slot.
+
+Hit-map buffer
+--------------
+
+``hitbuf`` puts a single-port 256x64 macro behind three requesters.
+
+* A write (``wr_en_i``) is performed in its cycle.
+* ``pix_gnt_o`` is high in a cycle with ``pix_req_i`` high and no write.
+  ``strip_gnt_o`` is high with ``strip_req_i`` high, no write and no pixel
+  request. A requester holds its request and address until granted.
+* ``rdata_o`` holds the word of a read granted in cycle n during cycle n+2,
+  with ``pix_valid_o`` or ``strip_valid_o`` high in that cycle. It keeps the
+  last read word otherwise.
+
+``sram_wrap`` holds the macro, the row of read-data registers at its pin
+edge and the BIST collar. ``req_i`` with ``we_i`` writes, ``req_i`` alone
+reads, and ``rdata_o`` gives the read word two cycles after the request.
+``A_DLY`` is tied high and both macro clocks are ``clk_i``.
+
+Clusterizers and list banks
+---------------------------
+
+Both clusterizers take events in order from ``event_ctrl`` and read the map
+words of their slot. An event without a slot (slot 7) is passed on without
+reads and without ``evt_release_o``. While ``freeze_i`` is high a
+clusterizer takes no new event.
+
+``list_bank`` holds 512 entries in a ring with a head (oldest entry not
+yet read by the merger), a tail (next entry to reserve), a closed flag for
+each entry and a directory of four ended events.
+
+* ``rsv_i`` reserves the entry ``rsv_entry_o`` (the tail) in that cycle.
+  ``full_o`` is high when all 512 entries are reserved. ``head_closed_o`` is
+  high when the head entry is closed.
+* ``wr_en_i`` writes ``wr_data_i`` to ``wr_entry_i`` and closes that entry
+  when ``wr_ready_o`` is high in that cycle. A write may come in the same
+  cycle as the reservation of the same entry. An empty entry is written as
+  zero.
+* ``end_i`` records that the clusterizer has finished the current event,
+  whose entries end before the tail, with its number and flags. It is taken
+  when ``end_ready_o`` is high.
+* On the merger side ``rec_avail_o`` is high when the head entry is closed
+  and belongs to the oldest event in the bank. ``rec_pop_i`` reads it;
+  ``rec_gnt_o`` says the read was performed (a clusterizer write goes first),
+  and ``rec_valid_o`` with ``rec_data_o`` follows two cycles after the grant.
+  A granted pop frees the entry.
+* ``evt_ended_o`` is high when the oldest event in the bank has ended, and
+  its number and flags are valid then. ``evt_done_o`` is high when it has
+  also freed all its entries, and ``evt_pop_i`` then removes it.
+* ``empty_o`` is high with no entry reserved and no event recorded.
+
+The strip clusterizer reserves and writes an entry in the same cycle. The
+pixel clusterizer reserves when it starts a cluster and writes the record
+or an empty word when the cluster closes or is merged away.
+
+Merger, output buffer and framer
+--------------------------------
+
+The merger takes the oldest event of the strip bank once it has ended, pushes
+its header, its strip records (two to a word), then the pixel records of the
+same event as they become available, and the trailer once the pixel bank's
+event is done. It checks that both banks name the same event number. Empty
+pixel entries are read and skipped. ``trailer_o`` pulses with the trailer's
+flags for the counters. ``idle_o`` is high between events. While
+``freeze_i`` is high it starts no new event.
+
+``outbuf`` is a 256-word FIFO in a 256x64 macro. ``push_i`` is taken when
+``push_ready_o`` is high. ``pop_i`` may be raised while ``pop_ready_o`` is
+high, and ``pop_valid_o`` with ``pop_data_o`` follows two cycles later.
+``clear_i`` empties it.
+
+The framer sends a word every 12 core cycles, starting each at a link edge,
+and an idle word when it has none. ``idle_o`` is high when it holds no word
+and is sending an idle word.
+
+Memory test
+-----------
+
+``mbist_ctrl`` synchronizes the TAP's request level and detects its rising
+edge (the detector loads the synchronized level during reset). It then
+raises ``hold_o``, waits for ``drained_i``, raises ``freeze_o``, waits two
+cycles, raises ``bist_en_o`` (A_BIST_EN), waits two cycles and pulses
+``seq_start_o``. When both sequencers are done it waits two cycles, lowers
+``bist_en_o``, waits two cycles, pulses ``clear_o`` and lowers ``freeze_o``
+and ``hold_o``. ``start_ack_o`` follows the synchronized request level.
+
+Each ``mbist_seq`` broadcasts one ``bist_cmd_t`` a cycle to its collars.
+Each ``mbist_collar`` registers it once more before the macro's BIST pins,
+compares the registered read data of every access with ``check`` set
+against the expected background, and keeps the first failure.
