@@ -93,9 +93,10 @@ clusterizer takes no new event.
 yet read by the merger), a tail (next entry to reserve), a closed flag for
 each entry and a directory of four ended events.
 
-* ``rsv_i`` reserves the entry ``rsv_entry_o`` (the tail) in that cycle.
-  ``full_o`` is high when all 512 entries are reserved. ``head_closed_o`` is
-  high when the head entry is closed.
+* ``rsv_count_i`` reserves that many entries in the cycle, starting at
+  ``rsv_entry_o`` (the tail) and counting up modulo 512. ``free_o`` is the
+  number of entries not reserved, and a reservation never exceeds it.
+  ``head_closed_o`` is high when the head entry is reserved and closed.
 * ``wr_en_i`` writes ``wr_data_i`` to ``wr_entry_i`` and closes that entry
   when ``wr_ready_o`` is high in that cycle. A write may come in the same
   cycle as the reservation of the same entry. An empty entry is written as

@@ -302,9 +302,9 @@ module cic_core
   end
 
   // clusterizers and list banks
-  logic        strip_rsv;
+  logic [4:0]  strip_rsv_count;
   logic [8:0]  strip_rsv_entry;
-  logic        strip_full;
+  logic [9:0]  strip_free;
   logic        strip_head_closed;
   logic        strip_wr_en;
   logic [8:0]  strip_wr_entry;
@@ -332,9 +332,9 @@ module cic_core
     .rd_gnt_i       (strip_gnt),
     .rd_valid_i     (strip_valid),
     .rd_data_i      (map_data),
-    .rsv_o          (strip_rsv),
+    .rsv_count_o    (strip_rsv_count),
     .rsv_entry_i    (strip_rsv_entry),
-    .full_i         (strip_full),
+    .free_i         (strip_free),
     .head_closed_i  (strip_head_closed),
     .wr_en_o        (strip_wr_en),
     .wr_entry_o     (strip_wr_entry),
@@ -348,9 +348,9 @@ module cic_core
     .end_ready_i    (strip_end_ready)
   );
 
-  logic        pixel_rsv;
+  logic [4:0]  pixel_rsv_count;
   logic [8:0]  pixel_rsv_entry;
-  logic        pixel_full;
+  logic [9:0]  pixel_free;
   logic        pixel_head_closed;
   logic        pixel_wr_en;
   logic [8:0]  pixel_wr_entry;
@@ -380,9 +380,9 @@ module cic_core
     .rd_gnt_i       (pix_gnt),
     .rd_valid_i     (pix_valid),
     .rd_data_i      (map_data),
-    .rsv_o          (pixel_rsv),
+    .rsv_count_o    (pixel_rsv_count),
     .rsv_entry_i    (pixel_rsv_entry),
-    .full_i         (pixel_full),
+    .free_i         (pixel_free),
     .head_closed_i  (pixel_head_closed),
     .wr_en_o        (pixel_wr_en),
     .wr_entry_o     (pixel_wr_entry),
@@ -413,9 +413,9 @@ module cic_core
     .rst_ni         (core_rst_n),
     .scan_en_i      (scan_en_i),
     .clear_i        (bist_clear),
-    .rsv_i          (strip_rsv),
+    .rsv_count_i    (strip_rsv_count),
     .rsv_entry_o    (strip_rsv_entry),
-    .full_o         (strip_full),
+    .free_o         (strip_free),
     .head_closed_o  (strip_head_closed),
     .wr_en_i        (strip_wr_en),
     .wr_entry_i     (strip_wr_entry),
@@ -463,9 +463,9 @@ module cic_core
     .rst_ni         (core_rst_n),
     .scan_en_i      (scan_en_i),
     .clear_i        (bist_clear),
-    .rsv_i          (pixel_rsv),
+    .rsv_count_i    (pixel_rsv_count),
     .rsv_entry_o    (pixel_rsv_entry),
-    .full_o         (pixel_full),
+    .free_o         (pixel_free),
     .head_closed_o  (pixel_head_closed),
     .wr_en_i        (pixel_wr_en),
     .wr_entry_i     (pixel_wr_entry),
