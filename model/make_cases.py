@@ -1,0 +1,392 @@
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import cic_model as model
+from cic_model import CHIPS, COLUMNS, ROWS, FLAG_BIST, FLAG_OVERFLOW
+
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+CASE_NAMES = ("smoke", "workload", "random", "bursts", "overflow", "clusters", "edges", "bist")
+
+# readout estimate, in core cycles
+CORE_PER_LINK = 3
+WORD_CYCLES = 12
+CLUSTER_CYCLES = 64 * 15
+READOUT_SLACK = 200
+TRIGGER_BURST = model.TRIGGER_QUEUE + 1
+SLOTS = 7
+EVENT_QUEUE = 16
+
+
+# map builders
+
+def full_map():
+    row = (1 << COLUMNS) - 1
+    return [model.Frame((1 << model.STRIPS) - 1, (row,) * ROWS) for _ in range(CHIPS)]
+
+
+def neighbours(chip, row, column):
+    across = chip * COLUMNS + column
+    for row_step in (-1, 0, 1):
+        for column_step in (-1, 0, 1):
+            other_row = row + row_step
+            other = across + column_step
+            if 0 <= other_row < ROWS and 0 <= other < CHIPS * COLUMNS:
+                yield other // COLUMNS, other_row, other % COLUMNS
+
+
+def isolated_pixels(rng, count, chips=range(CHIPS), taken=None):
+    taken = set() if taken is None else taken
+    placed = []
+    while len(placed) < count:
+        pixel = (rng.choice(chips), rng.randrange(ROWS), rng.randrange(COLUMNS))
+        if any(other in taken for other in neighbours(*pixel)):
+            continue
+        taken.add(pixel)
+        placed.append(pixel)
+    return placed
+
+
+def small_clusters(rng, count, chips=range(CHIPS), taken=None):
+    taken = set() if taken is None else taken
+    placed = []
+    shapes = (
+        [(0, 0)],
+        [(0, 0), (0, 1)],
+        [(0, 0), (1, 0)],
+        [(0, 0), (1, 1)],
+        [(1, 0), (0, 1)],
+        [(0, 0), (1, 0), (1, 1)],
+        [(0, 0), (0, 1), (0, 2), (1, 2)],
+    )
+    clusters = 0
+    while clusters < count:
+        chip = rng.choice(chips)
+        row = rng.randrange(ROWS - 1)
+        across = chip * COLUMNS + rng.randrange(COLUMNS)
+        pixels = []
+        for row_step, column_step in rng.choice(shapes):
+            other = across + column_step
+            if other >= CHIPS * COLUMNS:
+                break
+            pixels.append((other // COLUMNS, row + row_step, other % COLUMNS))
+        else:
+            halo = {n for p in pixels for n in neighbours(*p)}
+            if halo & taken:
+                continue
+            taken.update(pixels)
+            placed += pixels
+            clusters += 1
+    return placed
+
+
+def random_map(rng, occupancy, strip_occupancy):
+    frames = []
+    for _ in range(CHIPS):
+        rows = tuple(
+            sum(1 << column for column in range(COLUMNS) if rng.random() < occupancy)
+            for _ in range(ROWS)
+        )
+        strips = sum(1 << strip for strip in range(model.STRIPS) if rng.random() < strip_occupancy)
+        frames.append(model.Frame(strips, rows))
+    return frames
+
+
+def sparse_map(rng, clusters, runs):
+    pixels = small_clusters(rng, clusters)
+    strips = []
+    for _ in range(runs):
+        chip = rng.randrange(CHIPS)
+        first = rng.randrange(model.STRIPS)
+        strips += [(chip, s) for s in range(first, min(first + rng.randint(1, 4), model.STRIPS))]
+    return model.map_from_pixels(pixels, strips)
+
+
+def edge_map(rng):
+    taken = set()
+    pixels = []
+    for chip in range(CHIPS - 1):
+        row = rng.randrange(ROWS - 1)
+        pair = [(chip, row, COLUMNS - 1), (chip + 1, row + rng.choice((0, 1)), 0)]
+        if not {n for p in pair for n in neighbours(*p)} & taken:
+            taken.update(pair)
+            pixels += pair
+    pixels += small_clusters(rng, 12, taken=taken)
+    strips = []
+    for chip in range(CHIPS):
+        strips += [(chip, 0), (chip, model.STRIPS - 1)]
+        strips += [(chip, s) for s in range(60, 60 + rng.randint(1, 3))]
+    return model.map_from_pixels(pixels, strips)
+
+
+# directed pixel maps
+
+def diagonal_pixels(direction, offset):
+    pixels = []
+    for chip in range(CHIPS - 1):
+        for row in range(offset, ROWS - 1, 3):
+            if direction == 0:
+                pixels += [(chip, row, COLUMNS - 1), (chip + 1, row + 1, 0)]
+            else:
+                pixels += [(chip, row + 1, COLUMNS - 1), (chip + 1, row, 0)]
+    for chip in range(CHIPS):
+        shift = (chip + 3 * (2 * offset + direction)) % 12
+        for pair in range(model.ROW_PAIRS - 1):
+            column = 16 * pair + 4 + shift
+            upper = 2 * pair + 1
+            if direction == 0:
+                pixels += [(chip, upper, column), (chip, upper + 1, column + 1)]
+            else:
+                pixels += [(chip, upper + 1, column), (chip, upper, column + 1)]
+    return pixels
+
+
+def merged_away_pixels():
+    return [
+        (0, 0, 116), (0, 1, 116), (0, 0, 119), (0, 1, 119),
+        (0, 2, 117), (0, 2, 118),
+        (1, 0, 0),
+        (2, 4, 115), (2, 5, 115), (2, 5, 119),
+        (2, 6, 116), (2, 6, 117), (2, 6, 118),
+        (3, 4, 0), (3, 6, 0),
+    ]
+
+
+def comb_pixels():
+    pixels = []
+    for chip in range(3):
+        for band in range(3):
+            pixels += [(chip, 4 * band + 1, column) for column in range(0, COLUMNS - 1, 2)]
+            pixels += [(chip, 4 * band + 2, column) for column in range(COLUMNS - 1)]
+    singles = [
+        (chip, row, column)
+        for chip in range(3, CHIPS)
+        for row in (0, 4, 8, 12)
+        for column in (10, 40, 70, 100)
+    ]
+    return pixels + singles[:53]
+
+
+def fill_grid(chip, rows, columns):
+    return [(chip, row, column) for row in rows for column in columns]
+
+
+def bank_fill_pixels():
+    line = [(chip, 0, column) for chip in range(CHIPS) for column in range(COLUMNS)]
+    grid = fill_grid(0, range(2, ROWS, 2), range(0, COLUMNS - 1, 2))
+    grid += fill_grid(1, (2, 4, 6), range(0, COLUMNS - 1, 2))
+    return line + grid
+
+
+def dropped_merge_pixels():
+    line = [(chip, 0, column) for chip in (0, 1) for column in range(COLUMNS)]
+    fill = fill_grid(0, range(2, ROWS, 2), range(0, COLUMNS - 1, 2))
+    fill += fill_grid(1, (2,), range(0, COLUMNS - 1, 2))
+    fill += fill_grid(1, (4,), range(0, 40, 2))
+    fill += fill_grid(2, (2,), range(0, 10, 2))
+    fill += fill_grid(2, (4,), range(0, 40, 2))
+    kept = [(2, 3, 119)]
+    absorbed = [(2, 7, 119), (3, 4, 0), (3, 5, 0), (3, 6, 0)]
+    taker = [(2, 13, 119)]
+    taken = [(3, 10, 1), (3, 11, 1), (3, 12, 0)]
+    after = [(4, 8, 60)]
+    return line + fill + kept + absorbed + taker + taken + after
+
+
+# cases
+
+def smoke_case():
+    first = model.map_from_pixels(
+        [(0, 0, 10), (0, 1, 10), (0, 1, 11), (2, 7, 119), (3, 8, 0), (7, 15, 119)],
+        [(0, 3), (0, 4), (0, 5), (5, 119)],
+    )
+    second = model.map_from_pixels(
+        [(1, 4, 60), (4, 2, 2), (4, 3, 3), (6, 14, 100)],
+        [(2, 0), (7, 50), (7, 52)],
+    )
+    return [8] * CHIPS, [3, 603], [first, second], 0
+
+
+def workload_case():
+    triggers = [4 + model.FRAME_CYCLES * index for index in range(20)]
+    return [8] * CHIPS, triggers, [full_map() for _ in triggers], FLAG_OVERFLOW
+
+
+def random_case():
+    rng = random.Random(11)
+    delays = rng.sample(range(2, 41), CHIPS)
+    triggers = [5]
+    for _ in range(11):
+        triggers.append(triggers[-1] + rng.randint(600, 900))
+    maps = [random_map(rng, rng.uniform(0.05, 0.30), rng.uniform(0.05, 0.30)) for _ in triggers]
+    return delays, triggers, maps, FLAG_OVERFLOW
+
+
+def bursts_case():
+    rng = random.Random(23)
+    delays = [3, 8, 12, 2, 30, 5, 17, 9]
+    triggers = []
+    time = 6
+    for size, spacing in ((2, (1, 1)), (3, (254, 509)), (5, (1, 3)), (8, (1, 509)), (4, (100, 300))):
+        for index in range(size):
+            if index:
+                time += rng.randint(*spacing)
+            triggers.append(time)
+        starts = model.frame_starts(triggers, delays)
+        time = model.last_sample(starts[-1]) + rng.randint(20, 400)
+        if size == 8:
+            time -= 1500
+    for index in range(TRIGGER_BURST):
+        if index:
+            time += rng.randint(1, 25)
+        triggers.append(time)
+    maps = [sparse_map(rng, rng.randint(2, 10), rng.randint(1, 4)) for _ in triggers]
+    return delays, triggers, maps, 0
+
+
+def overflow_case():
+    rng = random.Random(31)
+    triggers = [7 + model.FRAME_CYCLES * index for index in range(25)]
+    maps = []
+    for _ in triggers:
+        strips = []
+        for chip in range(CHIPS):
+            for run in range(30):
+                strips += [(chip, 4 * run + s) for s in range(rng.randint(1, 2))]
+        pixels = small_clusters(rng, 360)
+        maps.append(model.map_from_pixels(pixels, strips))
+    return [8] * CHIPS, triggers, maps, FLAG_OVERFLOW
+
+
+def clusters_case():
+    rng = random.Random(47)
+    maps = []
+    for direction in (0, 1):
+        for offset in range(3):
+            strips = [(chip, 119 * direction) for chip in range(CHIPS)]
+            strips += [(chip, 118 - 118 * direction) for chip in range(CHIPS)]
+            maps.append(model.map_from_pixels(diagonal_pixels(direction, offset), strips))
+    edge_strips = [(chip, 119) for chip in range(7)] + [(chip + 1, 0) for chip in range(7)]
+    maps.append(model.map_from_pixels(merged_away_pixels(), edge_strips))
+    maps.append(model.map_from_pixels(comb_pixels()))
+    maps.append(model.map_from_pixels(bank_fill_pixels()))
+    maps.append(model.map_from_pixels(dropped_merge_pixels()))
+    maps.append(model.map_from_pixels(isolated_pixels(rng, 800)))
+    triggers = [9 + 2000 * index for index in range(len(maps))]
+    return [8] * CHIPS, triggers, maps, 0
+
+
+def edges_case():
+    rng = random.Random(53)
+    delays = [10, 1, 6, 40, 12, 2, 8, 14]
+    spacings = [510, 511, 512, 513, 514, 509, 300, 2, 700, 1020, 515, 520]
+    triggers = [4]
+    for spacing in spacings:
+        triggers.append(triggers[-1] + spacing)
+    maps = [edge_map(rng) for _ in triggers]
+    return delays, triggers, maps, 0
+
+
+def bist_case():
+    rng = random.Random(61)
+    triggers = [5]
+    for _ in range(5):
+        triggers.append(triggers[-1] + rng.randint(1500, 2500))
+    maps = [sparse_map(rng, rng.randint(3, 12), rng.randint(1, 5)) for _ in triggers]
+    return [8] * CHIPS, triggers, maps, FLAG_BIST
+
+
+BUILDERS = {
+    "smoke": smoke_case,
+    "workload": workload_case,
+    "random": random_case,
+    "bursts": bursts_case,
+    "overflow": overflow_case,
+    "clusters": clusters_case,
+    "edges": edges_case,
+    "bist": bist_case,
+}
+
+
+# readout estimate
+
+def readout_estimate(result):
+    accepted = [i for i, ok in enumerate(result.accepted) if ok]
+    slotted = []
+    taken_times = []
+    previous_done = 0
+    most_held = 0
+    most_queued = 0
+    overflows = 0
+    for index, event in zip(accepted, result.events):
+        starts = result.starts[index]
+        chosen = CORE_PER_LINK * model.slot_choice(starts)
+        complete = CORE_PER_LINK * (max(starts) + model.FRAME_CYCLES)
+        held = sum(1 for done in slotted if done > chosen)
+        most_held = max(most_held, held + 1)
+        queued = sum(1 for taken in taken_times if taken > complete)
+        most_queued = max(most_queued, queued + 1)
+
+        # an event without a slot passes as a header and a trailer
+        if held >= SLOTS:
+            overflows += 1
+            words = 2
+            cycles = 0
+        else:
+            words = len(model.event_words(event.number, event.strips, model.pixel_records(event.pixels), 0))
+            cycles = CLUSTER_CYCLES
+        taken_times.append(max(complete, previous_done))
+        done = max(complete + cycles, previous_done) + WORD_CYCLES * words + READOUT_SLACK
+        if held < SLOTS:
+            slotted.append(done)
+        previous_done = done
+    return most_held, most_queued, overflows
+
+
+# writing
+
+def build(name):
+    delays, triggers, maps, flags = BUILDERS[name]()
+    if not model.refusals_certain(triggers, delays):
+        raise SystemExit("%s: a trigger is too close to a queue entry being freed" % name)
+    result = model.run(triggers, delays, maps)
+    held, queued, overflows = readout_estimate(result)
+    if queued > EVENT_QUEUE:
+        raise SystemExit("%s: the event queue may fill (%d)" % (name, queued))
+    if held > SLOTS and not flags & (FLAG_OVERFLOW | FLAG_BIST):
+        raise SystemExit("%s: events may overflow (%d slots) but the flag is clear" % (name, held))
+    return delays, triggers, maps, result, flags, held, queued, overflows
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the case files of the testbench")
+    parser.add_argument("directory", nargs="?", default=str(CASES_DIRECTORY))
+    parser.add_argument("--case", action="append", choices=CASE_NAMES, help="write only this case")
+    args = parser.parse_args(argv)
+
+    directory = Path(args.directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    print("%-9s %5s %6s %6s %6s %7s %6s %5s %5s %5s %5s" % (
+        "case", "trig", "events", "strip", "pixel", "dropped", "words", "flags", "slots", "queue", "over"))
+    for name in args.case or CASE_NAMES:
+        delays, triggers, maps, result, flags, held, queued, overflows = build(name)
+        model.write_case(directory, name, delays, triggers, maps, result.words, flags)
+        print("%-9s %5d %6d %6d %6d %7d %6d %5d %5d %5d %5d" % (
+            name,
+            len(triggers),
+            len(result.events),
+            sum(len(e.strips) for e in result.events),
+            sum(len(model.pixel_records(e.pixels)) for e in result.events),
+            sum(e.pixels.dropped for e in result.events),
+            len(result.words),
+            flags,
+            held,
+            queued,
+            overflows,
+        ))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
