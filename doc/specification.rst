@@ -54,7 +54,7 @@ The strip clusterizer reads 16 words and writes at most 480 records per event
 and keeps ahead of it.
 
 The output carries one 64-bit word every 12 core cycles. A full-hit event is
-one pixel cluster and eight strip runs, six words in all. An event of 600
+one pixel cluster and eight strip runs, seven words in all. An event of 600
 records takes 302 words, or 3,624 cycles, which is more than the 1,530
 cycles between frames, so such events build a backlog in the seven slots and
 the overflow rule of the interface chapter applies.

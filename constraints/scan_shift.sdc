@@ -1,0 +1,7 @@
+# scan shift, with the chains between the link inputs and the output lines
+set_case_analysis 1 [get_ports test_mode_i]
+set_case_analysis 1 [get_ports scan_en_i]
+
+source constraints/clocks_scan.sdc
+source constraints/common_io.sdc
+source constraints/io_scan.sdc

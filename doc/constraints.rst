@@ -1,0 +1,248 @@
+Timing constraints
+==================
+
+Each timing mode of ``cic`` has one SDC file in ``constraints/``, read from
+the project root. The files of a mode set its case analysis and then source
+the common parts, so that clocks, case analysis and the board load stand
+ahead of every port delay.
+
+==================== ==========================================================
+File                 Contents
+==================== ==========================================================
+``func.sdc``         functional mode
+``bist.sdc``         memory test at the core clock
+``scan_shift.sdc``   scan shift at 25 MHz
+``scan_capture.sdc`` scan capture at 25 MHz
+``clocks_func.sdc``  clocks of the functional and BIST modes
+``clocks_scan.sdc``  clocks of the scan modes
+``common_io.sdc``    margins, board, TAP ports, asynchronous inputs,
+                     boundary scan
+``io_func.sdc``      link, output and SPI ports, output-line multicycles and
+                     crossings of the functional and BIST modes
+``io_scan.sdc``      tester budgets and crossings of the scan modes
+==================== ==========================================================
+
+Modes
+-----
+
+============== ================ ================ ====================
+Mode           ``test_mode_i``  ``scan_en_i``    ``A_BIST_EN``
+============== ================ ================ ====================
+func           0                0                0
+bist           0                0                1
+scan_shift     1                1                free
+scan_capture   1                0                free
+============== ================ ================ ====================
+
+``A_BIST_EN`` is held at the output pin of its register in the memory test
+controller (``u_core.u_mbist_ctrl.bist_en_q``), found by name in the
+netlist. Sign-off reads the layout flat, so every object is a port or a leaf
+pin.
+
+Clocks
+------
+
+=========== ================================================ ======= =============
+Clock       Defined on                                       Period  Edges of
+                                                                     core_clk
+=========== ================================================ ======= =============
+core_clk    ``clk_i``                                        8.333
+link_clk    ``u_core.u_clock_reset.u_link_clk_mux.u_cell/X`` 25      1, 4, 7
+fe_clk      ``fe_clk_o``                                     25      1, 4, 7
+dout_clk    ``dclk_o``                                       25      3, 6, 9
+spi_clk     ``spi_sclk_i``                                   100
+tck         ``tck_i``                                        100
+=========== ================================================ ======= =============
+
+These are the clocks of func and bist. The scan modes have core_clk at 40 ns
+on ``clk_i`` and tck, since the test muxes put ``clk_i`` on the link and SPI
+domains. The link clock rises with a rising edge of ``clk_i`` and falls with
+the falling edge 1.5 periods later. ``dclk_o`` follows one core period later.
+
+link_clk is defined on the output of the link test mux in the clock and reset
+unit. Synthesis folds the gate of the divider itself into the logic around it,
+so that gate has no stable pin, while the mux is a kept cell. The timer traces
+the latency of the clock from ``clk_i`` through the divider registers. fe_clk
+and dout_clk are generated on their output ports from core_clk, so their
+latency runs through the divider or framer registers, the boundary-scan mux
+and the output pad. The two test muxes have their ``clk_i`` arcs disabled in
+func and bist, because the timer keeps that arc live under a held select.
+
+Sign-off propagates all clocks. Before the tree is built the timer gives the
+forwarded clocks no latency, so the flow's reports show ``dout_o`` about
+1.7 ns short until clocks are propagated.
+
+Margins and board
+-----------------
+
+=================================== ===========================================
+Item                                Value
+=================================== ===========================================
+clock uncertainty                   0.25 ns setup, 0.05 ns hold, every clock
+derate                              0.95 early, 1.05 late, cells and nets
+load on every output                5 pF
+transition at every input           1 ns
+=================================== ===========================================
+
+The SRAM macros have slow, typical and fast views, so no macro needs the
+larger derate of a typical-only view. The Liberty capacitance limit of the
+output pads lies below the 5 pF board load, and sign-off lists their pad pins
+so that the load is held to the delay tables of the pads instead.
+
+Port budgets
+------------
+
+Every port meets a pad, so sign-off measures each budget at the pin: a delay
+counts from the clock's edge at its own port, and for a forwarded clock from
+its output pin.
+
+=========================== ============= ================= ========= ========
+Ports                       Modes         Clock and edge    Min, max  Chip has
+=========================== ============= ================= ========= ========
+``trig_i``, ``link_i``      func, bist    fe_clk rise       2, 13     12
+``dout_o``                  func, bist    dout_clk both     0, 5      3.333
+``spi_cs_ni``,              func, bist    spi_clk fall      0, 40     10
+``spi_mosi_i``
+``spi_miso_o``              func, bist    spi_clk rise      0, 40     10
+``tms_i``, ``tdi_i``        all           tck fall          0, 45     5
+``tdo_o``                   all           tck fall          0, 45     55
+``trig_i``, ``link_i``,     scan          core_clk rise     2, 16     24
+``spi_sclk_i``,
+``spi_cs_ni``,
+``spi_mosi_i``
+``fe_clk_o``, ``dout_o``,   scan          core_clk rise     0, 16     24
+``dclk_o``
+``spi_miso_o``              scan          core_clk fall     0, 16     24
+=========================== ============= ================= ========= ========
+
+The last column is the time left to the chip, in ns, from the launching edge
+at its pin to the capturing edge. The link inputs change 2 to 13 ns after the
+``fe_clk_o`` edge and are sampled at the next link edge, 25 ns later. The
+output lines change at each edge of the link clock and each ``dclk_o`` edge
+comes one core period after a change, so 8.333 - 5 = 3.333 ns are left for
+skew between a line and ``dclk_o``, and the next change comes
+12.5 - 8.333 = 4.167 ns after the edge, which is the hold. SPI data change on
+the falling edge of ``spi_sclk_i`` and are sampled on the rising edge,
+50 ns later, in both directions. TMS and TDI change on the falling edge of TCK
+and are sampled on the rising edge. TDO changes on the falling edge and is
+sampled one full period later, as the interface chapter states under "Test
+access port". The tester drives inputs 2 to 16 ns after the rising edge of
+the 40 ns scan clock and strobes outputs 16 ns before the next one.
+``spi_miso_o`` changes on the falling edge in test mode as well and is
+strobed 16 ns before the next falling edge.
+
+``rst_ni`` and ``trst_ni`` are asynchronous and have no input delay. The
+forwarded clock ports have no output delay in func and bist.
+``scan_en_i`` and ``test_mode_i`` are held in every mode.
+
+Exceptions
+----------
+
+================================ ============= =================================
+Exception                        Modes         Reason
+================================ ============= =================================
+case analysis of the test        all           defines the mode
+inputs and ``A_BIST_EN``
+``A1`` to ``X`` of both test     func, bist    the select is held at 0, and the
+clock muxes disabled                           timer keeps the ``clk_i`` arc
+                                               live otherwise
+multicycle 3 (setup, start) from func, bist    the line registers launch once
+each core_clk edge to the                      in three core periods, see below
+opposite dout_clk edge, and 2
+(hold, start) from core_clk to
+dout_clk
+max delay 40 + one core period   func, bist    ``spi_cs_ni`` also goes through
+from ``spi_cs_ni`` to core_clk                 a synchronizer that releases the
+                                               SPI reset
+removal check from ``spi_cs_ni`` func, bist    the falling-edge output register
+to the falling edge of spi_clk                 of the SPI slave cannot change at
+dropped                                        the edge where its reset ends,
+                                               see below
+max delay of one capturing       all           SPI writes and reads and the
+period between core_clk or                     BIST request and results cross
+link_clk and spi_clk or tck, and               by a synchronized toggle or level
+from spi_clk to tck, hold cut                  with the data held
+max delay of one core period     all           asynchronous, reaches only the
+from ``rst_ni``, hold cut                      reset synchronizers and its
+                                               boundary-scan cell
+max delay 100 ns from            all           asynchronous, resets only the
+``trst_ni``, hold cut                          TAP and the boundary-scan
+                                               register
+max delay 100 ns from the        all           capture-DR samples the pads
+sampled pads to tck, hold cut                  whatever their own clocks do
+max delay 100 ns from tck to the all           under EXTEST other devices
+driven pads, hold cut                          capture the pads 2.5 TCK periods
+                                               after the update at the earliest
+================================ ============= =================================
+
+The crossing bounds are one period of the capturing clock: 8.333 ns into the
+core and link domains in func and bist, 40 ns in the scan modes, and 100 ns
+into the SPI and TAP domains. No crossing is cut by a full false path or a
+clock group.
+
+Proof of the output-line multicycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the clock and reset unit ``rise_q`` is set only in a cycle in which both
+``rise_q`` and ``middle_q`` are low, and ``middle_q`` is set after every cycle
+with ``rise_q`` high, so two cycles with ``rise_q`` low follow each cycle with
+it high. ``align`` only holds it low for longer. ``link_tick_o`` is ``rise_q``
+and marks the core cycle that starts at a link edge.
+
+The framer loads each rising-edge line register (``rise_q``) only when
+``tick_d2_q``, the tick delayed by two cycles, is high, which is at the rising
+edge that ends the third core cycle of a link period, the next link edge. It
+loads each falling-edge line register (``fall_q``) only when ``tick_d1_q`` is
+high, which is at the falling edge 12.5 ns after a link edge. A line is the
+XOR of the two, so every change of a line is a launch of one of them, and
+each register launches at most once in three core periods, always at the same
+point of the link period. The timer, which knows nothing of the enables, also
+takes launches at the other two edges of the same kind.
+
+``dclk_o`` rises one core period after a link edge and falls one core period
+after the middle of the link period. The rising-edge register is therefore
+sampled by the rising ``dclk_o`` edge 8.333 ns after its launch and by the
+falling edge 20.83 ns after it, and its next launch comes 4.167 ns after that
+falling edge. The falling-edge register is sampled by the falling edge
+8.333 ns after its launch and by the next rising edge 20.83 ns after it, and
+its next launch comes 4.167 ns after that rising edge. The setup multicycle
+of 3 on the launching clock moves each check against the opposite
+``dclk_o`` edge back to the real launch, and the hold multicycle of 2 moves
+every hold check to the next real launch. The remaining checks are the
+default setup against the ``dclk_o`` edge of the same kind (8.333 ns) and the
+4.167 ns hold against the opposite edge, which are the budgets above.
+
+Proof of the chip-select removal exception
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``spi_cs_ni`` is high the SPI slave holds its bit count and its
+falling-edge output register ``out_q`` at zero. The output register loads the
+read value only when the count is 16 and otherwise shifts in zeros. The count
+advances on rising edges, so at the first falling edge after the chip select
+falls it is below 16, and ``out_q`` loads zero, its reset value. Whether that
+edge sees the reset still asserted or already released, the register keeps
+the same value, so the removal check against it has no effect and is
+dropped. The recovery check, 60 ns ahead of the next falling edge, stays.
+
+Checks
+------
+
+The four modes were read in OpenSTA and in the early run of the sign-off
+command (``signoff run --early``) on a synthesized netlist of the RTL, in
+which the pixel clusterizer was still empty and stood in by a small model of
+its ports, and before scan insertion. The early run passed its checks of the
+SDC, of unconstrained paths and crossings, and of the exceptions' reasons and
+coverage. Slack, clock trees, pad electrical limits and the pin budgets
+against a built tree need a placed and routed layout and were not run.
+
+Open points
+-----------
+
+In the scan modes ``fe_clk_o`` and ``dclk_o`` are driven by the divider and
+framer registers of both clock edges, so no single strobe time serves them,
+and they miss the 16 ns output budget by several nanoseconds. Holding both
+low in test mode makes them constant there and removes the failure.
+
+The interface chapter requires the release of ``rst_ni`` to meet the setup
+and hold of a ``clk_i`` edge but gives no window, so ``rst_ni`` is bounded as
+an asynchronous input here.
