@@ -42,7 +42,6 @@ module cic_core
     .spi_sclk_i  (spi_sclk_i),
     .spi_cs_ni   (spi_cs_ni),
     .test_mode_i (test_mode_i),
-    .scan_en_i   (scan_en_i),
     .link_clk_o  (link_clk),
     .fe_clk_o    (fe_clk_o),
     .link_tick_o (link_tick),

@@ -19,3 +19,33 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
+# board load on every output
+[[timing.port]]
+name = "*"
+load_ff = 5000.0
+
+[[timing.macro_pin]]
+name = ["u_pad_*_o/pad", "g_dout*u_pad/pad"]
+reason = "the output pads drive the 5 pF board load, above their Liberty limit and inside their delay tables"
+
+[[inserted]]
+hold = { scan_en_i = 0, test_mode_i = 0 }
+stage = "layout"
+reason = "the scan flops and their chains are put in after the floorplan and the first global placement"
