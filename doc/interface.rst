@@ -49,12 +49,17 @@ end of reset.
 
 The release of ``rst_ni`` must be synchronous to the machine clock. It must
 meet the setup and hold of the ``clk_i`` rising edge that coincides with a
-machine clock rising edge. The divider then keeps its phase so that every link
-edge falls on a machine clock rising edge, and ``trig_i`` and ``link_i``
-(which change 2 to 13 ns after a machine clock edge) are sampled away from
-their transitions. The divider runs through reset, and a change of phase at
-the end of reset only stretches the low phase of one link period, so
-``fe_clk_o`` and ``dclk_o`` never carry a short pulse.
+machine clock rising edge. Call that edge R0, the first ``clk_i`` rising edge
+that samples ``rst_ni`` high. The first link edge after the reset is R0+3,
+the next machine clock edge, and every third ``clk_i`` edge after it is a
+link edge. So every link edge falls on a machine clock rising edge, and
+``trig_i`` and ``link_i`` (which change 2 to 13 ns after a machine clock edge)
+are sampled away from their transitions. The first trigger may come at R0+3.
+
+The divider runs through reset. To take its phase at the release it
+lengthens the low phase in progress by 0, 1 or 2 ``clk_i`` periods, and the
+high phase is always 12.5 ns, so ``fe_clk_o`` and ``dclk_o`` never carry a
+short pulse. In test mode ``fe_clk_o`` and ``dclk_o`` are held low.
 
 Triggers and frames
 -------------------
@@ -78,9 +83,13 @@ chips sit side by side, so column 119 of chip c adjoins column 0 of chip c+1,
 and the eight maps form one map of 16 rows by 960 columns.
 
 Up to 16 triggers can be pending. A trigger is pending from its link edge
-until all eight of its frames have been received. A trigger that finds 16
+until all eight of its frames have been received, that is up to and
+including the link edge of the last sample of its last frame. The entry is
+freed a few core cycles after that edge, so a trigger system that keeps 16
+pending must not trigger at the two link edges that follow it. A trigger that finds 16
 pending is refused: it gets no event number, ``ERROR_COUNT`` counts it and
-``STATUS.trigger_error`` is set until the next reset. The front ends still send
+``STATUS.trigger_error`` is set until the next reset. A refused trigger still
+moves the start of later frames, because the front ends answer it. The front ends still send
 its frame, so the data after a refused trigger are not valid until the next
 reset. The trigger system must never trigger during ``rst_ni``.
 
@@ -92,7 +101,8 @@ chosen once for the whole event when its earliest frame starts. If a slot is
 free then, the event takes it and all eight frames are written to it. If no
 slot is free, or a BIST run has been requested and has not ended, the event
 takes no slot: all eight frames are received and discarded, and the event is
-sent as a header and a trailer with the overflow flag. A slot is freed when
+sent as a header and a trailer with the overflow flag, whose counts and
+truncated flag are zero. A slot is freed when
 both clusterizers have read the event. An event that has all its frames is
 queued for readout. The queue holds 16 events. An event that finds it full is
 lost: its slot is freed, ``LOST_COUNT`` counts it, ``STATUS.event_lost`` is
@@ -109,27 +119,39 @@ connected through their eight neighbours, across chip edges too. The window
 order of a pixel is (chip, row pair, column, row), with row pair = row div 2.
 A cluster's address is its first pixel in window order.
 
-The pixel clusterizer reserves the next entry of the 512-entry pixel bank
-each time it starts a new cluster, in window order. When two clusters meet,
-the one started earlier keeps its entry and the other's entry is written as
-empty. After the last step of row pair p of chip c an open cluster is closed
-and its record written, unless
+The pixel clusterizer takes the hit pixels in window order. A pixel with no
+hit neighbour earlier in window order starts a new cluster and reserves the
+next entry of the 512-entry pixel bank. This holds inside one window step
+too, so the sequence of entries does not depend on the window width. For
+example, a pixel in row 2p+1 at column x starts a cluster even when the pixel
+in row 2p at column x+1 later joins it to an older one. A pixel that touches
+several clusters joins them, the one started first keeps its entry, and the
+entries of the others are written as empty. A record's pixel count includes
+every pixel joined into it. After the last step of row pair p of chip c
+(with or without hits) every open cluster, including one started in an
+earlier chip, is closed and its record written, unless
 
 * p < 7 and it has a pixel in row 2p+1 of chip c, or
 * c < 7 and it has a pixel in column 119 of chip c, or
-* c > 0, p < 7 and it has a pixel in column 119 of chip c-1.
+* c > 0, p < 7 and it has a pixel in column 119 of chip c-1 (in any row).
 
 All clusters are closed after the last row pair of chip 7. The merger sends
-an entry once it and every entry before it are closed, and frees it.
+an entry once it and every entry before it are closed, and frees it. Because
+entries are freed while an event is labelled, an event can have more than
+512 pixel records.
 
 When the clusterizer must start a cluster while all 512 entries are in use,
 it waits if the oldest entry is closed, because the merger will free it. If
 the oldest entry is still open, the new cluster is dropped: it gets no entry,
-``DROPPED_COUNT`` counts it, and the event's trailer is flagged truncated. A
-dropped cluster that later meets a cluster started after it takes that
-cluster's pixels with it (the later entry is written as empty), and a
-dropped cluster that meets an earlier one is absorbed by it. The records of
-an event therefore do not depend on how full the output buffer is.
+``DROPPED_COUNT`` counts it, and the event's trailer is flagged truncated.
+Entries closed at earlier row pairs and entries emptied by earlier pixels
+count as closed at that point, and entries of earlier events never cause a
+drop. A dropped cluster that later meets a cluster started after it takes
+that cluster's pixels with it (the later entry is written as empty), and a
+dropped cluster that meets an earlier one is absorbed by it. The dropped
+count counts every refused start, including clusters absorbed later. The
+records of an event therefore do not depend on how full the output buffer
+is.
 
 Strip records go to the 512-entry strip bank, which cannot be filled by one
 event (at most 480 runs). The strip clusterizer waits while earlier events
@@ -244,7 +266,11 @@ other         ``BYPASS``               1
 ============= ======================== ====== ================================
 
 The boundary-scan register has one cell for each signal pad except the five
-of the TAP. Cell 0 is nearest TDO.
+of the TAP. Cell 0 follows TDI and cell 50 (``spi_miso_o``) is nearest TDO.
+The pad list (``flow/pad_list.tsv``) gives each pad's cell. Input cells only
+capture. The chip has no IDCODE register, so the instruction register resets
+to ``BYPASS``. ``tdo_o`` is low outside Shift-IR and Shift-DR, and
+``EXTEST`` ends in Test-Logic-Reset.
 
 BIST
 ----

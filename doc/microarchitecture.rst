@@ -18,11 +18,12 @@ Clocks and resets
   link-domain port registers change at that edge, so a core register that
   loads them when the tick is high has one full core period.
 * ``spi_clk_o`` is ``spi_sclk_i``, or ``clk_i`` in test mode.
-* ``core_rst_no``, ``link_rst_no`` and ``spi_rst_no`` assert with ``rst_ni``
-  and are released through a synchronizer in their domain. In test mode they
-  are held inactive. The SPI domain is released at the first rising edge of
-  ``spi_cs_ni`` after the core-domain release, so the slave sees no partial
-  frame.
+* ``core_rst_no``, ``link_rst_no`` and ``spi_rst_no`` assert with ``rst_ni``.
+  ``core_rst_no`` and ``link_rst_no`` are released together, just after
+  R0+1, by the core-clock synchronizer (the link clock is still low then).
+  The SPI domain is released at the first ``clk_i`` edge after that at which
+  the synchronized ``spi_cs_ni`` is high, so a frame in progress at the end
+  of reset is ignored. In test mode all three are held inactive.
 
 Link receiver and event control
 -------------------------------
@@ -142,12 +143,18 @@ Memory test
 -----------
 
 ``mbist_ctrl`` synchronizes the TAP's request level and detects its rising
-edge (the detector loads the synchronized level during reset). It then
-raises ``hold_o``, waits for ``drained_i``, raises ``freeze_o``, waits two
-cycles, raises ``bist_en_o`` (A_BIST_EN), waits two cycles and pulses
-``seq_start_o``. When both sequencers are done it waits two cycles, lowers
-``bist_en_o``, waits two cycles, pulses ``clear_o`` and lowers ``freeze_o``
-and ``hold_o``. ``start_ack_o`` follows the synchronized request level.
+edge. The synchronizer and detector have no reset, so a core reset never
+starts a run, and a request that arrives during a core reset is acknowledged
+and dropped. After the edge it raises ``hold_o``. ``freeze_o`` rises in the
+first cycle with ``drained_i`` high (combinationally, so that no clusterizer
+takes an event in that cycle, and ``drained_i`` must not depend on
+``freeze_o``). ``bist_en_o`` (A_BIST_EN) rises three cycles later and
+``seq_start_o`` pulses two cycles after that. Two cycles after the last
+access ``bist_en_o`` falls, and two cycles later ``clear_o`` pulses, done and
+fail are set, and ``freeze_o`` and ``hold_o`` fall. A run takes 5,128
+cycles from the rise of ``bist_en_o`` to done. ``start_ack_o`` follows the
+synchronized request level. A core reset during a run drops ``bist_en_o`` at
+once.
 
 Each ``mbist_seq`` broadcasts one ``bist_cmd_t`` a cycle to its collars.
 Each ``mbist_collar`` registers it once more before the macro's BIST pins,
