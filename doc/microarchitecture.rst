@@ -42,24 +42,33 @@ loads it in each tick cycle.
 * ``done_o`` pulses once a frame is complete: after its last word is written,
   or after its last sample when discarded.
 
-``event_ctrl`` keeps the trigger port register on ``link_clk``, the link
-cycle count, a 16-entry trigger queue, the slot ring and a 16-entry event
-queue.
+``event_ctrl`` keeps the trigger port register on ``link_clk``, a 16-entry
+trigger queue, the slot ring and a 16-entry event queue.
 
 * A trigger (sampled high in a tick cycle) gets an entry and ``trigger_o``
   pulses, or with 16 entries held ``trigger_refused_o`` pulses.
-* For each chip it starts the chip's next entry when ``busy_o`` is low in a
-  tick cycle and ``count - T >= max(2, d)``. The first chip to start an
-  entry chooses its slot for all eight (no slot when the ring is full or
+* For each chip it keeps the age in link cycles of the chip's next entry,
+  saturating at 255, and starts that entry when ``busy_o`` is low in a tick
+  cycle and the age is at least max(2, d). The first chip to start an entry
+  chooses its slot for all eight (no slot when the ring is full or
   ``hold_i`` is high). Several chips may start one entry in the same cycle.
-* An entry leaves the trigger queue when all eight ``done_o`` have come for
-  it, and goes into the event queue. With the event queue full the event is
-  lost: ``event_lost_o`` pulses and its slot is freed.
+* ``busy_o`` is high in the tick cycles of link edges S+1 to S+509, so a
+  frame may start at S+510. ``done_o`` pulses in the core cycle after the
+  tick of sample 509, together with the last word's write, and a discarded
+  frame pulses it in the same position.
+* An entry leaves the trigger queue in the cycle after its last ``done_o``
+  and goes into the event queue, where it is valid two cycles after that
+  ``done_o``. A trigger at the link edge after the last sample is accepted.
+  With the event queue full (16 events not yet taken by both clusterizers)
+  the event is lost: ``event_lost_o`` pulses and its slot is freed. Lost
+  events use up event numbers and refused triggers do not.
 * The event queue is read by both clusterizers in order, each with its own
   pointer: ``*_evt_valid_o`` with number and slot, ``*_evt_take_i`` pulses
   when that clusterizer takes it. An entry leaves when both have taken it.
 * ``*_evt_release_i`` pulses when a clusterizer has read a slotted event
-  completely. Slots are freed in order, once both have released.
+  completely. Slots are freed in order, once both have released. A release
+  in cycle n frees the slot at the end of cycle n+1, in time for a slot
+  choice in cycle n+2.
 * ``slots_free_o`` is high when every slot is free and no receiver is
   writing.
 * ``clear_i`` frees every slot.
