@@ -206,9 +206,13 @@ In bit time j (0 to 7) line l carries word bit 63 - 8j - (7 - l), so bits
 63:56 go first, bit 63 on line 7. Bit time 0 of every word starts at a link
 edge. ``dout_o`` changes at both edges of the link clock, and ``dclk_o`` is
 the link clock delayed by one ``clk_i`` period, so each ``dclk_o`` edge lies
-8.33 ns after a data change and 4.17 ns before the next one. The receiver
-finds the word boundary at the first nonzero bit time after idle words,
-which is bit time 0 of a header.
+8.33 ns after a data change and 4.17 ns before the next one. Words go out
+in slots of four link cycles that follow each other without gaps, the first
+starting at the fourth link edge after the reset. A slot with no word ready
+carries an idle word, between events and inside one alike. Every other word
+has bit 63 or 62 set, so the receiver finds the word boundary at the first
+nonzero bit time after an idle word. During ``rst_ni`` ``dout_o`` is low and
+``dclk_o`` keeps running with the link clock.
 
 SPI registers
 -------------

@@ -124,6 +124,20 @@ each entry and a directory of four ended events.
   also freed all its entries, and ``evt_pop_i`` then removes it.
 * ``empty_o`` is high with no entry reserved and no event recorded.
 
+The bank's outputs show the state at the start of the cycle, with every
+reservation, write, grant, end and pop of earlier cycles and none of the
+current one. An entry reserved in cycle n leaves ``free_o`` in cycle n+1,
+and an entry whose pop is granted in cycle n returns to it in cycle n+1. A
+clusterizer that needs k entries while ``free_o`` is below k, counting its
+own write of that cycle, waits if ``head_closed_o`` is high and drops the
+cluster otherwise. Every entry of an earlier event is closed, so a low
+``head_closed_o`` means that the 512 entries from the current event's oldest
+open entry on are all in use, whatever the output buffer holds.
+``wr_ready_o`` is always high. ``end_i`` records that cycle's ``rsv_entry_o``,
+so entries reserved in the same cycle belong to the next event, and an event
+may end before all its entries are written. ``clear_i`` empties the ring,
+flags and directory in one cycle.
+
 The strip clusterizer reserves and writes an entry in the same cycle. The
 pixel clusterizer reserves when it starts a cluster and writes the record
 or an empty word when the cluster closes or is merged away.
@@ -144,9 +158,24 @@ flags for the counters. ``idle_o`` is high between events. While
 high, and ``pop_valid_o`` with ``pop_data_o`` follows two cycles later.
 ``clear_i`` empties it.
 
-The framer sends a word every 12 core cycles, starting each at a link edge,
-and an idle word when it has none. ``idle_o`` is high when it holds no word
-and is sending an idle word.
+The merger starts an event when the strip bank's oldest event has ended,
+``freeze_i`` is low and its output word register is free. The trailer's
+overflow flag comes from the strip bank's directory and its truncated flag
+and dropped count from the pixel bank's. ``trailer_o`` pulses in the cycle the
+output buffer takes the trailer.
+
+In the output buffer a pop wins over a push, so its latency never varies.
+``push_ready_o`` means not full and no pop in that cycle.
+
+The framer sends words in back-to-back slots of 12 core cycles, each starting
+at a link edge, and an idle word in a slot with no word ready. It raises
+``pop_o`` in the tick cycle of a slot's last link period, so a waiting word
+goes out in the next slot. Each line is the XOR of a rising-edge and a
+falling-edge register. ``dclk_o`` is the OR of a rising-edge register that
+holds the cycle after the tick and a falling-edge register half a cycle
+behind it, so it needs no reset, runs through reset and follows the
+divider's stretched low phase. ``idle_o`` is high when the framer holds no
+word and fetches none.
 
 Memory test
 -----------

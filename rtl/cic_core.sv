@@ -543,6 +543,7 @@ module cic_core
   logic        outbuf_empty;
   logic        framer_idle;
   logic [7:0]  framer_dout;
+  logic        framer_dclk;
 
   outbuf u_outbuf (
     .clk_i        (clk_i),
@@ -572,7 +573,7 @@ module cic_core
     .pop_valid_i(pop_valid),
     .pop_data_i (pop_data),
     .dout_o     (framer_dout),
-    .dclk_o     (dclk_o),
+    .dclk_o     (framer_dclk),
     .idle_o     (framer_idle)
   );
 
@@ -584,6 +585,9 @@ module cic_core
       .data_o     (dout_o[line])
     );
   end
+
+  // the forwarded output clock stops in test mode, like the link clock
+  assign dclk_o = framer_dclk & !test_mode_i;
 
   assign drained = slots_free && strip_empty && pixel_empty && merger_idle && outbuf_empty && framer_idle;
 

@@ -18,6 +18,7 @@ module clock_reset (
 
   logic released;
   logic release_sample_q;
+  logic release_previous_q;
   logic align;
   logic rise_q;
   logic middle_q;
@@ -37,11 +38,13 @@ module clock_reset (
   // the release of rst_ni meets setup and hold at a machine clock edge R0, so it is sampled here
   // as data to find that edge. The divider is set at R0+1 to the cycle after a link edge, which
   // makes R0+3 the first link edge after reset.
+  // only the rising edge of the sample aligns: the assertion of rst_ni must leave the divider alone
   always_ff @(posedge clk_i) begin
     release_sample_q <= rst_ni;
+    release_previous_q <= release_sample_q;
   end
 
-  assign align = release_sample_q && !released;
+  assign align = release_sample_q && !release_previous_q;
 
   // divide by three
   // the divider has no reset and keeps running through rst_ni. Setting it to the cycle after a
@@ -56,7 +59,8 @@ module clock_reset (
   end
 
   assign divided = rise_q | fall_q;
-  assign fe_clk_o = divided;
+  // the forwarded clock stops in test mode, where no tester strobe could catch both of its edges
+  assign fe_clk_o = divided & !test_mode_i;
   assign link_tick_o = rise_q;
 
   clock_mux u_link_clk_mux (

@@ -23,7 +23,6 @@ module spi_slave_tb;
     .spi_sclk_i (sclk),
     .spi_cs_ni  (cs_n),
     .test_mode_i(1'b0),
-    .scan_en_i  (1'b0),
     .link_clk_o (),
     .fe_clk_o   (),
     .link_tick_o(),
