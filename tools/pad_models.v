@@ -1,0 +1,21 @@
+// The checker takes cells marked as pads for boxes, so a constant on scan_en_i
+// would stop at its pad. These models pass each pad's value through instead.
+module sg13g2_IOPadIn (input pad, output p2c);
+  assign p2c = pad;
+endmodule
+
+module sg13g2_IOPadOut16mA (input c2p, output pad);
+  assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadVdd ();
+endmodule
+
+module sg13g2_IOPadVss ();
+endmodule
+
+module sg13g2_IOPadIOVdd ();
+endmodule
+
+module sg13g2_IOPadIOVss ();
+endmodule
