@@ -1,0 +1,104 @@
+include flow/config.mk
+
+.DEFAULT_GOAL := all
+
+export BUILD_DIR = build
+export RTL_FILES := $(shell cat rtl/files.f)
+export NETLIST = $(BUILD_DIR)/synth/$(TOP).v
+
+SYNTH_DIR = $(BUILD_DIR)/synth
+FLOORPLAN_DB = $(BUILD_DIR)/floorplan/$(TOP).odb
+SCAN_DB = $(BUILD_DIR)/scan/$(TOP).odb
+POWER_DB = $(BUILD_DIR)/power/$(TOP).odb
+PLACE_DB = $(BUILD_DIR)/place/$(TOP).odb
+PLACE_DEF = $(BUILD_DIR)/place/$(TOP).def
+PLACE_NETLIST = $(BUILD_DIR)/place/$(TOP).v
+EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
+MODE_SDCS = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
+SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
+LAYOUT_SCRIPTS = flow/util.tcl flow/config.mk flow/pad_list.tsv tools/tools.mk
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all ci synth floorplan scan power place check-floorplan equivalence early clean FORCE
+
+all: place
+
+-include model/model.mk
+
+ci: model
+	signoff run signoff/cic.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci
+	$(MAKE) synth place check-floorplan equivalence early
+
+# Each stage keeps a hash of its inputs' contents and of the settings given on
+# the command line. The stamp is rewritten only when the hash changes, so a
+# stage reruns after a change of content, never after a mere touch.
+define stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
+	@{ sha256sum $(1); echo '$(SDC_DIR) $(MODES) $(CORE_SIDE) $(THREADS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) rtl/files.f $(SDC_FILES) flow/config.mk $(SYNTH_TOOL_FILES))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(run_synthesis)
+
+synth: $(NETLIST)
+
+# floorplan, scan flops, power grid, placement
+$(BUILD_DIR)/floorplan/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/floorplan.tcl $(LAYOUT_SCRIPTS))
+
+$(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha
+	$(call run_layout,floorplan)
+
+$(BUILD_DIR)/scan/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) flow/scan_swap.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS))
+
+$(SCAN_DB): $(BUILD_DIR)/scan/inputs.sha
+	$(call run_layout,scan,scan_swap)
+
+$(BUILD_DIR)/power/inputs.sha: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) flow/power.tcl $(LAYOUT_SCRIPTS))
+
+$(POWER_DB): $(BUILD_DIR)/power/inputs.sha
+	$(call run_layout,power)
+
+$(BUILD_DIR)/place/inputs.sha: $(POWER_DB) FORCE
+	$(call stamp,$(POWER_DB) flow/place.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS))
+
+$(PLACE_DB): $(BUILD_DIR)/place/inputs.sha
+	$(call run_layout,place)
+	$(call run_timing,place)
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
+
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+power: $(POWER_DB)
+place: $(PLACE_DB)
+
+# checks
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
+	  --pads $(PAD_LIST) --config flow/config.mk
+
+equivalence: $(EQUIVALENCE_DIR)/pass
+
+$(EQUIVALENCE_DIR)/inputs.sha: $(PLACE_NETLIST) FORCE
+	$(call stamp,$(PLACE_NETLIST) $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES))
+
+$(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha
+	$(run_equivalence)
+
+early: $(PLACE_DEF)
+	signoff run signoff/cic.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD_DIR)/signoff/early
+
+clean:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/power \
+	  $(BUILD_DIR)/place $(EQUIVALENCE_DIR) $(BUILD_DIR)/signoff/early

@@ -1,0 +1,84 @@
+export TOP = cic_chip
+export THREADS = 8
+
+# kit views
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+            $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                   $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                   $(SRAM_LEFS)
+
+# the first library sets the units, so the standard cells come first and the macros last
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# constraints, one file a mode; func is the one that synthesis and repair work to
+export SDC_DIR = constraints
+export MODES = func bist scan_shift scan_capture
+export SDC_HELPER_DIR = /opt/signoff
+
+# synthesis
+export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 \
+                        sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp
+
+# floorplan
+export CORE_UTILIZATION = 0.56
+# CORE_SIDE fixes the outline at RTL freeze; empty sizes the core from the netlist
+export CORE_SIDE =
+export CORE_MARGIN = 360
+export IO_OFFSET = 140
+export IO_LENGTH = 180
+export IO_SITE_WIDTH = 1
+export IO_CORNER = sg13g2_Corner
+export IO_FILLERS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+                    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+export IO_BONDPAD = bondpad_70x70
+export PAD_LIST = flow/pad_list.tsv
+export PLACE_SITE = CoreSite
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+export MACRO_HALO = 10
+export HITBUF_CHANNEL = 130
+export HITBUF_PAIR_GAP = 20
+export OUTBUF_CHANNEL = 100
+export MERGER_CHANNEL = 130
+
+# scan
+export SCAN_CELL_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                       sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+                       sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_ENABLE_PAD = u_pad_scan_en_i
+export SCAN_EXCLUDED_CLOCKS = tck
+export SCAN_CHAINS = 8
+export SCAN_STITCH = no
+
+# power grid
+export CORE_RING_WIDTH = 10
+export CORE_RING_SPACING = 2
+export CORE_RING_OFFSET = 4
+export STRIPE_WIDTH = 2.2
+export STRIPE_PITCH = 75.6
+export STRIPE_OFFSET = 13.6
+export RAIL_WIDTH = 0.44
+export MACRO_STRAP_WIDTH = 2.2
+export MACRO_STRAP_PITCH = 20
+export MACRO_STRAP_OFFSET = 5
+
+# placement
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.65
+export PLACE_SEED = 1
+# repair at placement may add up to six points to the 56% of the floorplan
+export PLACE_UTILIZATION_MAX = 0.62
+export DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2

@@ -1,0 +1,31 @@
+source flow/util.tcl
+
+read_libraries
+read_db [file join [stage_dir power] $::env(TOP).odb]
+set out [stage_dir place]
+
+read_constraints func
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+check_constraints func $out/func.setup.rpt
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $out/placement.rpt
+
+global_connect
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/$net.grid.rpt
+}
+
+write_db $out/$::env(TOP).odb
+write_def $out/$::env(TOP).def
+write_verilog -remove_cells [concat $::env(IO_CORNER) $::env(IO_FILLERS) $::env(IO_BONDPAD)] $out/$::env(TOP).v
