@@ -60,6 +60,12 @@
   "bench": {
     "top": "cic_tb",
     "files": [
+      "tb/tb_pkg.sv",
+      "tb/tb_frontend.sv",
+      "tb/tb_receiver.sv",
+      "tb/tb_clock_monitor.sv",
+      "tb/tb_spi_host.sv",
+      "tb/tb_tap_host.sv",
       "tb/cic_tb.sv"
     ],
     "inc": [],
@@ -68,6 +74,15 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=bursts",
+      "+test=overflow",
+      "+test=clusters",
+      "+test=bist",
+      "+test=spi",
+      "+test=tap",
+      "+test=resets",
       "+test=smoke"
     ],
     "timescale": "1ns/1ps"
