@@ -208,9 +208,29 @@ def smoke_case():
     return [8] * CHIPS, [3, 603], [first, second], 0
 
 
+def heavy_map(rng):
+    strips = []
+    for chip in range(CHIPS):
+        for run in range(12):
+            strips += [(chip, 10 * run + s) for s in range(rng.randint(1, 3))]
+    return model.map_from_pixels(small_clusters(rng, 492), strips)
+
+
+def comb_map(bands):
+    pixels = []
+    for chip in range(CHIPS):
+        for band in range(bands):
+            pixels += [(chip, 4 * band + 1, column) for column in range(0, COLUMNS - 1, 2)]
+            pixels += [(chip, 4 * band + 2, column) for column in range(COLUMNS - 1)]
+    return model.map_from_pixels(pixels, [])
+
+
 def workload_case():
-    triggers = [4 + model.FRAME_CYCLES * index for index in range(20)]
-    return [8] * CHIPS, triggers, [full_map() for _ in triggers], FLAG_OVERFLOW
+    # comb events start 1,440 clusters each and merge them, so the clusterizer spends its bank
+    # port on empty entries while the output stays idle, and the full-hit events behind them queue
+    maps = [comb_map(3) for _ in range(2)] + [full_map() for _ in range(9)]
+    triggers = [4 + model.FRAME_CYCLES * index for index in range(len(maps))]
+    return [8] * CHIPS, triggers, maps, 0
 
 
 def random_case():

@@ -367,10 +367,21 @@ def test_case_file_format(name):
 
 def test_case_flags():
     flags = {name: model.read_case(CASES, name).flags for name in make_cases.CASE_NAMES}
-    assert flags["workload"] & model.FLAG_OVERFLOW
     assert flags["overflow"] & model.FLAG_OVERFLOW
     assert flags["bist"] & model.FLAG_BIST
-    assert flags["smoke"] == 0 and flags["clusters"] == 0
+    assert flags["smoke"] == 0 and flags["clusters"] == 0 and flags["workload"] == 0
+
+
+def test_workload_queues_full_hit_events_behind_combs():
+    case = model.read_case(CASES, "workload")
+    full = make_cases.full_map()
+    assert [frames == full for frames in case.maps] == [False] * 2 + [True] * 9
+    gaps = [b - a for a, b in zip(case.triggers, case.triggers[1:])]
+    assert gaps == [model.FRAME_CYCLES] * 10
+    result = model.run(case.triggers, case.delays, case.maps)
+    assert all(event.pixels.dropped == 0 for event in result.events)
+    assert [len(model.pixel_records(event.pixels)) for event in result.events[:2]] == [24, 24]
+    assert [len(event.pixels.entries) for event in result.events[:2]] == [1440, 1440]
 
 
 def test_bursts_refuse_only_the_last_trigger():

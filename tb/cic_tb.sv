@@ -352,9 +352,9 @@ module cic_tb;
     logic [255:0] data_out;
     logic [2:0] status;
     bit busy_seen;
-    bit quiet;
     real cycles;
     realtime quiet_start;
+    realtime quiet_stop;
 
     u_tap.instruction(BIST_START);
     u_tap.dr_scan(1, 256'd1, data_out);
@@ -383,18 +383,15 @@ module cic_tb;
     if (!busy_seen)
       fail("BIST_STATUS never showed busy during the run");
 
-    // the run had started by the last poll that showed it running, so the output was quiet from then
-    quiet_start = u_receiver.quiet_since(bist_last_running, quiet);
-    if (!quiet)
-      fail("output was active at the last BIST_STATUS poll before done");
-    if (quiet_start < bist_request)
-      quiet_start = bist_request;
-    cycles = (bist_done_capture - quiet_start) / period;
-    note($sformatf("BIST done within %0.0f clk_i cycles of the request or the last output word", cycles));
+    // the run lies in the longest quiet stretch between the request and the poll that saw done;
+    // events queued during the run may go out before done reaches the TCK domain
+    u_receiver.longest_quiet(bist_request, bist_done_capture, quiet_start, quiet_stop);
+    cycles = (quiet_stop - quiet_start) / period;
+    note($sformatf("BIST ran in a quiet stretch of %0.0f clk_i cycles", cycles));
     if (cycles >= 6000.0)
       fail($sformatf("BIST took up to %0.0f cycles, limit 6000", cycles));
     if (cycles < 5120.0)
-      fail($sformatf("output was quiet for only %0.0f cycles before BIST done", cycles));
+      fail($sformatf("output was quiet for only %0.0f cycles during the BIST run", cycles));
 
     for (int macro = 0; macro < 11; macro++) begin
       u_tap.instruction(BIST_SELECT);
@@ -605,7 +602,9 @@ module cic_tb;
         if (u_frontend.last_bit[u_receiver.history[last].tag]
             > u_receiver.history[first].trailer_time - 2.0 * 640.0 * period)
           break;
-        if (u_receiver.history[last].idle_before && last - first > best_count) begin
+        // 640 cycles are 53 1/3 output slots of 12 cycles, so only spans of three events land
+        // the trailers on the same slot phase and measure the rate without quantization
+        if (u_receiver.history[last].idle_before && (last - first) % 3 == 0 && last - first > best_count) begin
           best_first = first;
           best_count = last - first;
         end

@@ -46,18 +46,28 @@ module tb_receiver (
   realtime burst_start [$];
   realtime burst_end [$];
 
-  // end of the last output burst before a time
-  function automatic realtime quiet_since(realtime at, output bit quiet);
-    quiet = 1;
-    for (int i = burst_start.size() - 1; i >= 0; i--)
-      if (burst_start[i] <= at) begin
-        if (i >= burst_end.size() || burst_end[i] > at) begin
-          quiet = 0;
-          return at;
-        end
-        return burst_end[i];
+  // longest stretch without output inside a window, clipped to it
+  function automatic void longest_quiet(realtime from, realtime to, output realtime start, output realtime stop);
+    realtime gap_start;
+    realtime gap_stop;
+    start = from;
+    stop = from;
+    gap_start = from;
+    for (int i = 0; i <= burst_start.size(); i++) begin
+      gap_stop = i < burst_start.size() ? burst_start[i] : to;
+      if (gap_stop > to)
+        gap_stop = to;
+      if (gap_stop - gap_start > stop - start) begin
+        start = gap_start;
+        stop = gap_stop;
       end
-    return 0.0;
+      if (i < burst_start.size()) begin
+        if (i >= burst_end.size())
+          return;
+        if (burst_end[i] > gap_start)
+          gap_start = burst_end[i];
+      end
+    end
   endfunction
 
   // since the last reset

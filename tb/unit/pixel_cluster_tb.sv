@@ -630,6 +630,28 @@ module pixel_cluster_tb #(
     set_pixel(index, 7, 15, 4);
   endtask
 
+  // vertical lines on every other column, 60 clusters open through a chip
+  task automatic stripe_map(input int index, input int offset);
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        for (int column = offset; column < COLUMNS; column += 2) begin
+          set_pixel(index, chip, row, column);
+        end
+      end
+    end
+  endtask
+
+  // isolated pixels on even rows and columns, one record each
+  task automatic dot_map(input int index);
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      for (int row = 0; row < ROWS; row += 2) begin
+        for (int column = 0; column < COLUMNS; column += 2) begin
+          set_pixel(index, chip, row, column);
+        end
+      end
+    end
+  endtask
+
   // Teeth on even columns in one row pair and a bar in the next: 59 entries
   // a band, all but one emptied when the bar joins them. The bar stops short
   // of column 119, so each comb closes after its bar.
@@ -772,6 +794,12 @@ module pixel_cluster_tb #(
     index = new_event();
     merged_away_map(index);
     index = new_event();
+    stripe_map(index, 0);
+    index = new_event();
+    stripe_map(index, 1);
+    index = new_event();
+    dot_map(index);
+    index = new_event();
     event_overflow[index] = 1'b1;
     index = new_event();
     comb_map(index, 3);
@@ -779,6 +807,7 @@ module pixel_cluster_tb #(
     comb_map(index, 8);
     run_batch("directed", 400000);
     check(!end_truncated_log[events-2] && !end_truncated_log[events-1], "combs are not truncated");
+    check(end_last[events-4] - end_first[events-4] == 3840, "isolated pixels take 3840 entries");
     check(end_last[events-2] - end_first[events-2] == 3 * 4 * 59, "comb of three chips reserves 708 entries");
 
     // bank full with the oldest entry open, under a slow merger
