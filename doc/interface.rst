@@ -329,7 +329,9 @@ Reset            Clears                                Minimum length
 ``rst_ni`` is asserted asynchronously and released through a synchronizer in
 each clock domain. Its minimum length covers the front ends' queue: 17 frames
 (8,670 link cycles) and the largest delay of 255, with ``trig_i`` low
-throughout, so that no frame of a trigger before the reset arrives after it.
+throughout, so that no frame of a trigger before the reset arrives after it. When fewer
+frames are queued, a reset that lasts until the last of them has ended and
+the largest delay has passed, and at least 40 link cycles, is enough.
 No port accepts a transfer while the logic behind it is in reset: triggers
 during reset are ignored, SPI frames are ignored until ``spi_cs_ni`` has been
 high after the reset, and the framer sends idle words. The first trigger may

@@ -30,6 +30,8 @@ module cic_tb;
   realtime period = 8.333;
   realtime clk_high = 4.166;
   realtime reset_length;
+  realtime short_reset_length;
+  realtime power_up_length;
   string test_name = "";
   int seed = 1;
 
@@ -219,7 +221,7 @@ module cic_tb;
         u_monitor.enabled = 1;
       end
     join_none
-    #(reset_length - $realtime);
+    #(power_up_length - $realtime);
     release_reset();
     wait_cycles(24);
   endtask
@@ -930,7 +932,7 @@ module cic_tb;
           assert_reset();
         end
       join
-      #(reset_length - ($realtime - reset_start));
+      #(short_reset_length - ($realtime - reset_start));
       release_reset();
       old_value = value;
       value = 16'(random_range(1, 65535));
@@ -1031,7 +1033,10 @@ module cic_tb;
         #(reset_length - ($realtime - reset_start));
         release_reset();
       end else begin
-        chip_reset();
+        // one frame is queued, so a reset that outlasts it and the largest delay is enough here
+        assert_reset();
+        #(800.0 * 3.0 * period);
+        release_reset();
       end
       u_receiver.expect_case(0, 0, tags, 0);
       single_trigger(link_zero, 0, 0);
@@ -1058,6 +1063,11 @@ module cic_tb;
       clk_high = (period_ps / 2) / 1000.0;
     end
     reset_length = RESET_NS > 8925.0 * 3.0 * period ? RESET_NS : 8925.0 * 3.0 * period;
+
+    // with nothing queued at the front ends a reset of 40 link cycles is enough, which keeps the
+    // runs short; the resets run keeps the full length at power-up
+    short_reset_length = 40.0 * 3.0 * period;
+    power_up_length = test_name == "resets" ? reset_length : short_reset_length;
     u_monitor.period = period;
     u_monitor.clk_high = clk_high;
     u_tap.period = period;
