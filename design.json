@@ -19,6 +19,9 @@
     "rtl/event_ctrl.sv",
     "rtl/hitbuf.sv",
     "rtl/strip_cluster.sv",
+    "rtl/pixel_table.sv",
+    "rtl/pixel_ops.sv",
+    "rtl/pixel_window.sv",
     "rtl/pixel_cluster.sv",
     "rtl/list_bank.sv",
     "rtl/merger.sv",

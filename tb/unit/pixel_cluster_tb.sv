@@ -597,24 +597,29 @@ module pixel_cluster_tb #(
     end
   endtask
 
-  // Two clusters on column 119 of chip 2 that meet later in the chip, then
-  // join a cluster of chip 3 through both kept labels; and a pair that meets
-  // across a window step after both have been kept in the row store.
+  // Two clusters of chip 2 reach column 119 in row pairs 0 and 2 and meet in
+  // row pair 4, so the kept label of the younger one must have been rewritten
+  // when chip 3 touches both rows. A U shape in chip 5 meets across a window
+  // step after both arms have been kept in the row store, and a line on
+  // column 119 of chip 6 is met from chip 7 at its last row pair.
   task automatic merged_away_map(input int index);
     for (int row = 0; row <= 8; row++) begin
       set_pixel(index, 2, row, 100);
     end
-    set_pixel(index, 2, 0, 119);
-    for (int column = 101; column < 119; column++) begin
+    for (int column = 101; column < COLUMNS; column++) begin
       set_pixel(index, 2, 0, column);
     end
-    set_pixel(index, 2, 4, 119);
-    for (int column = 104; column < 119; column++) begin
+    for (int column = 104; column < COLUMNS; column++) begin
       set_pixel(index, 2, 4, column);
     end
-    set_pixel(index, 2, 8, 101);
-    set_pixel(index, 3, 5, 0);
+    for (int row = 5; row <= 8; row++) begin
+      set_pixel(index, 2, row, 110);
+    end
+    for (int column = 101; column < 110; column++) begin
+      set_pixel(index, 2, 8, column);
+    end
     set_pixel(index, 3, 1, 0);
+    set_pixel(index, 3, 5, 0);
     for (int row = 0; row < 6; row++) begin
       set_pixel(index, 5, row, 40);
       set_pixel(index, 5, row, 70);
@@ -635,6 +640,19 @@ module pixel_cluster_tb #(
     for (int chip = 0; chip < CHIPS; chip++) begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = offset; column < COLUMNS; column += 2) begin
+          set_pixel(index, chip, row, column);
+        end
+      end
+    end
+  endtask
+
+  // Isolated pixels on odd rows and even columns: in every row pair the 60
+  // clusters of the row above close while 60 new ones open, more than there
+  // are labels, so finished records must leave before their row pair ends.
+  task automatic zebra_map(input int index);
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      for (int row = 1; row < ROWS; row += 2) begin
+        for (int column = 0; column < COLUMNS; column += 2) begin
           set_pixel(index, chip, row, column);
         end
       end
@@ -800,6 +818,8 @@ module pixel_cluster_tb #(
     index = new_event();
     dot_map(index);
     index = new_event();
+    zebra_map(index);
+    index = new_event();
     event_overflow[index] = 1'b1;
     index = new_event();
     comb_map(index, 3);
@@ -807,7 +827,7 @@ module pixel_cluster_tb #(
     comb_map(index, 8);
     run_batch("directed", 400000);
     check(!end_truncated_log[events-2] && !end_truncated_log[events-1], "combs are not truncated");
-    check(end_last[events-4] - end_first[events-4] == 3840, "isolated pixels take 3840 entries");
+    check(end_last[events-5] - end_first[events-5] == 3840, "isolated pixels take 3840 entries");
     check(end_last[events-2] - end_first[events-2] == 3 * 4 * 59, "comb of three chips reserves 708 entries");
 
     // bank full with the oldest entry open, under a slow merger
