@@ -99,6 +99,11 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha
 early: $(PLACE_DEF)
 	signoff run signoff/cic.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD_DIR)/signoff/early
 
+# layout picture of the placed design, kept small for the run records
+picture: $(PLACE_DEF)
+	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(abspath $(BUILD_DIR))/place/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/place/picture.log; exit 1; }
+
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/power \
 	  $(BUILD_DIR)/place $(EQUIVALENCE_DIR) $(BUILD_DIR)/signoff/early

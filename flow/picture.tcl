@@ -1,0 +1,14 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/Metal4" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/names" visible false
+save_image -resolution 8 $::env(PICTURE_PNG)
