@@ -27,8 +27,11 @@ all: place
 
 -include model/model.mk
 
+# the sign-off checks of CI run alone, so they may take most of the machine
+SIGNOFF_THREADS ?= 14
+
 ci: model
-	signoff run signoff/cic.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci
+	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
 	$(MAKE) synth place check-floorplan equivalence early
 
 # Each stage keeps a hash of its inputs' contents and of the settings given on

@@ -564,6 +564,60 @@ module cic_tb;
     check_counters();
   endtask
 
+  // test mode while an event goes out: the data lines carry the chains' ends (the RTL's ties),
+  // the forwarded clocks stop, and the SPI slave takes clk_i as its clock
+  task automatic check_test_mode();
+    logic [15:0] read_back;
+    logic [7:0] command;
+    realtime give_up;
+
+    u_receiver.enabled = 0;
+    single_trigger(u_frontend.machine_edge + 6, 0, 0);
+    give_up = $realtime + 40000.0;
+    while (dout === 8'h00 && $realtime < give_up)
+      @(posedge clk);
+    if (dout === 8'h00)
+      fail("testbench: no output word for the test-mode check");
+    u_monitor.enabled = 0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (4) begin
+      @(posedge clk);
+      #(1.0);
+      if (dout !== 8'h00 || fe_clk !== 1'b0 || dclk !== 1'b0)
+        fail($sformatf("test mode: dout_o %h, fe_clk_o %b, dclk_o %b, expected all low", dout, fe_clk, dclk));
+    end
+
+    u_spi.manual = 1;
+    u_spi.manual_sclk = 1'b0;
+    u_spi.manual_cs_n = 1'b0;
+    command = {1'b1, 7'(ID)};
+    read_back = '0;
+    for (int edge_index = 1; edge_index <= 32; edge_index++) begin
+      @(negedge clk);
+      u_spi.manual_mosi = edge_index <= 8 ? command[8 - edge_index] : 1'b0;
+      @(posedge clk);
+      #(0.1);
+      if (edge_index > 16)
+        read_back[32 - edge_index] = miso;
+    end
+    @(negedge clk);
+    u_spi.manual_cs_n = 1'b1;
+    u_spi.manual_mosi = 1'b0;
+    if (read_back !== 16'hC1C0)
+      fail($sformatf("test mode: SPI read of ID on clk_i gives %04h, expected c1c0", read_back));
+
+    @(negedge clk);
+    test_mode = 1'b0;
+    u_spi.manual = 0;
+    wait_drained(1.0e5);
+    assert_reset();
+    #(short_reset_length);
+    release_reset();
+    wait_cycles(24);
+    u_monitor.enabled = 1;
+  endtask
+
   task automatic run_smoke();
     power_up();
     u_spi.check(ID, 16'hC1C0, "smoke");
@@ -572,6 +626,7 @@ module cic_tb;
     play_case(0);
     wait_drained(case_span(0));
     check_counters();
+    check_test_mode();
   endtask
 
   function automatic bit full_hit_event(int index);
