@@ -564,32 +564,23 @@ module cic_tb;
     check_counters();
   endtask
 
-  // test mode while an event goes out: the data lines carry the chains' ends (the RTL's ties),
-  // the forwarded clocks stop, and the SPI slave takes clk_i as its clock
+  // test mode: the SPI slave takes clk_i as its clock, and while events go out the data lines
+  // carry the chains' ends (the RTL's ties) and the forwarded clocks stop
   task automatic check_test_mode();
     logic [15:0] read_back;
     logic [7:0] command;
+    logic [7:0] lines_seen;
     realtime give_up;
 
-    u_receiver.enabled = 0;
-    single_trigger(u_frontend.machine_edge + 6, 0, 0);
-    give_up = $realtime + 40000.0;
-    while (dout === 8'h00 && $realtime < give_up)
-      @(posedge clk);
-    if (dout === 8'h00)
-      fail("testbench: no output word for the test-mode check");
     u_monitor.enabled = 0;
+    u_receiver.enabled = 0;
     @(negedge clk);
     test_mode = 1'b1;
-    repeat (4) begin
-      @(posedge clk);
-      #(1.0);
-      if (dout !== 8'h00 || fe_clk !== 1'b0 || dclk !== 1'b0)
-        fail($sformatf("test mode: dout_o %h, fe_clk_o %b, dclk_o %b, expected all low", dout, fe_clk, dclk));
-    end
-
     u_spi.manual = 1;
     u_spi.manual_sclk = 1'b0;
+    repeat (4)
+      @(posedge clk);
+    #(1.0);
     u_spi.manual_cs_n = 1'b0;
     command = {1'b1, 7'(ID)};
     read_back = '0;
@@ -606,10 +597,31 @@ module cic_tb;
     u_spi.manual_mosi = 1'b0;
     if (read_back !== 16'hC1C0)
       fail($sformatf("test mode: SPI read of ID on clk_i gives %04h, expected c1c0", read_back));
-
     @(negedge clk);
     test_mode = 1'b0;
     u_spi.manual = 0;
+
+    // a pulse of test mode wherever a line is high, until every line has been seen so
+    single_trigger(u_frontend.machine_edge + 6, 0, 0);
+    single_trigger(u_frontend.machine_edge + 600, 0, 1);
+    lines_seen = '0;
+    give_up = $realtime + 80000.0;
+    while (lines_seen !== 8'hFF && $realtime < give_up) begin
+      @(posedge clk);
+      #(1.0);
+      if ((dout & ~lines_seen) !== 8'h00) begin
+        lines_seen = lines_seen | dout;
+        test_mode = 1'b1;
+        #(1.0);
+        if (dout !== 8'h00 || fe_clk !== 1'b0 || dclk !== 1'b0)
+          fail($sformatf("test mode: dout_o %h, fe_clk_o %b, dclk_o %b, expected all low", dout, fe_clk, dclk));
+        #(1.0);
+        test_mode = 1'b0;
+      end
+    end
+    if (lines_seen !== 8'hFF)
+      fail($sformatf("testbench: lines %b never high for the test-mode check", ~lines_seen));
+
     wait_drained(1.0e5);
     assert_reset();
     #(short_reset_length);
