@@ -77,7 +77,8 @@ First review
        from one reset value, the slave waits for ``spi_cs_ni`` high, and BIST
        starts on a rising edge whose detector loads the synchronized level in
        reset.
-     - ``test=spi``, ``test=resets``, the four-state reset simulation
+     - ``test=spi``, ``test=resets``; the four-state reset simulation is
+       not written yet
    * - L5
      - Clearing the divider at reset cut a 2.5 ns pulse on the forwarded
        clocks.
@@ -92,6 +93,7 @@ First review
      - The host samples TDO one full period after it changes, so the chip
        keeps 55 ns.
      - sign-off timing of ``tdo_o``, ``tms_i`` and ``tdi_i`` in every mode
+       (not run yet)
    * - B2
      - The cell ceiling of 60,000 is twice the planned size.
      - none
@@ -104,20 +106,20 @@ First review
      - medium
      - No added macro power. The run's macro power is checked against a
        count of accesses times the Liberty energies.
-     - sign-off power and IR run on the BIST workload
+     - sign-off power and IR run on the BIST workload (not run yet)
    * - B5
      - An 80 um channel could not hold its 52,000 um2 of logic.
      - high
      - Channels of about 130 um, and macro clock pins tapped about 0.6 ns
        early for the macros' input hold.
-     - ``make check-floorplan`` (channel density), global-route
-       congestion, hold-buffer area
+     - ``make check-floorplan``; global-route congestion and hold-buffer
+       area are not measured yet
    * - C1
      - The 512x32 macro's clock-to-output was quoted as 5.22 ns.
      - low
      - 6.45 ns at the slow corner, and its read data is registered at the
        pin edge.
-     - sign-off timing of the list banks
+     - sign-off timing of the list banks (not run yet)
 
 Second review
 -------------
@@ -166,7 +168,8 @@ Second review
      - high
      - The release of ``rst_ni`` is synchronous to the machine clock, which
        fixes the divider's phase to it.
-     - ``test=resets``, sign-off timing of ``trig_i`` and ``link_i``
+     - the bench's clock monitor in every run (link edges on machine
+       edges); sign-off timing of ``trig_i`` and ``link_i`` is not run yet
    * - R6
      - Which clusters were dropped depended on how full the output buffer
        was.
