@@ -1,7 +1,7 @@
 module cic_core
   import cic_pkg::*;
 #(
-  parameter int WINDOW = 12
+  parameter int WINDOW = 8
 ) (
   input  logic        clk_i,
   input  logic        rst_ni,
