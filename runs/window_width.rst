@@ -22,7 +22,8 @@ bench's ``bench_event_cycles`` at W = 8 and 12, and the plan's figure at 16.
 Every width is more than twice the planned size, and W = 8 comes nearest, so
 the window is set to 8 columns. The clusterizer then clears an event in
 64 x 15 = 960 cycles, still well inside the 1,530 cycles between frames,
-and its merge loop is 2.4 ns shorter. W = 16 also exceeds the sign-off
+and the worst placed path, which lies in the clusterizer's label table at
+both widths, is 2.4 ns shorter. W = 16 also exceeds the sign-off
 ceiling of 1.5 times the planned 60,000 cells.
 
 The locked throughput goal still holds the 12-column figure of 640 cycles,
