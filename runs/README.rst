@@ -5,16 +5,21 @@ Each run that decided something has a record of its own. Times are in ns at
 the slow corner, and area is the core side with the utilization after
 placement. Overflow and DRC are counted once the flow routes.
 
-============================= ================== ========= ========== ======== ======== ===== =========================
-Run                           Stage reached      WNS       TNS        Hold     Overflow DRC   Area
-============================= ================== ========= ========== ======== ======== ===== =========================
+============================= ================== ========= ========== ======== ======== ===== ===================== =======
+Run                           Stage reached      WNS       TNS        Hold     Overflow DRC   Area                  Cells
+============================= ================== ========= ========== ======== ======== ===== ===================== =======
 `floorplan_east_stack`_       floorplan, failed                                               1,625.40 um
 `constraint_check`_           placement, failed                                               2,014.74 um
 `equivalence_pad_models`_     equivalence                                                     2,014.74 um
-`place_first_full`_           placement          -4.261    -13,212.4  -0.694                  2,014.74 um, 59.61%
-============================= ================== ========= ========== ======== ======== ===== =========================
+`place_first_full`_           placement          -4.261    -13,212.4  -0.694                  2,014.74 um, 59.61%   65,008
+`window_width`_, W = 12       placement          -4.292    -4,892.1   -0.674                  2,079.00 um, 60.22%   83,825
+`window_width`_, W = 8        placement          -1.886    -4,026.9   -0.685                                        68,100
+`mutants_first`_              bench, mutants
+============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
 .. _constraint_check: constraint_check.rst
 .. _equivalence_pad_models: equivalence_pad_models.rst
 .. _place_first_full: place_first_full.rst
+.. _window_width: window_width.rst
+.. _mutants_first: mutants_first.rst
