@@ -19,9 +19,10 @@ SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
 LAYOUT_SCRIPTS = flow/util.tcl flow/config.mk flow/pad_list.tsv tools/tools.mk
 
 include tools/tools.mk
+include tools/reset_xcheck.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan power place check-floorplan equivalence early clean FORCE
+.PHONY: all ci synth floorplan scan power place check-floorplan equivalence early reset-xcheck picture clean FORCE
 
 all: place
 
@@ -30,7 +31,7 @@ all: place
 # the sign-off checks of CI run alone, so they may take most of the machine
 SIGNOFF_THREADS ?= 14
 
-ci: model
+ci: model reset-xcheck
 	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
 	$(MAKE) synth place check-floorplan equivalence early
 
@@ -87,6 +88,10 @@ power: $(POWER_DB)
 place: $(PLACE_DB)
 
 # checks
+# four-state run of the chip from unknown registers through both resets
+reset-xcheck:
+	$(run_reset_xcheck)
+
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
 	  --pads $(PAD_LIST) --config flow/config.mk
