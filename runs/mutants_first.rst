@@ -14,7 +14,12 @@ Run                               All (of 30)  Control (20)
 bench as first written            23           13
 with the SPI read in test mode    24           13
 with the test-mode pulses         25           13
+same bench, window of 8 columns   24           13
 ================================= ============ ============
+
+The last row is from CI's run at commit cadb8ca. The draw moved with the
+narrower window: the scan-out and SPI-clock survivors stay caught, and two
+new survivors lie in the pixel clusterizer's window and table logic.
 
 Survivors of the third run
 ---------------------------
