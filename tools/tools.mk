@@ -50,7 +50,7 @@ define run_equivalence
 	@echo "equivalence: $(EQUIVALENCE_DIR)/eqcheck.log"
 	@gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(EQUIVALENCE_DIR)/in/findings.txt \
 	  -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-	@cp $(PLACE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+	@cp $(STITCH_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
 	@cp tools/pad_models.v $(EQUIVALENCE_DIR)/in/
 	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	@for stage in $(EQUIVALENCE_DIR)/in/stages/*.v; do cat tools/pad_models.v >> $$stage; done
