@@ -13,6 +13,9 @@ POWER_DB = $(BUILD_DIR)/power/$(TOP).odb
 PLACE_DB = $(BUILD_DIR)/place/$(TOP).odb
 PLACE_DEF = $(BUILD_DIR)/place/$(TOP).def
 PLACE_NETLIST = $(BUILD_DIR)/place/$(TOP).v
+STITCH_DB = $(BUILD_DIR)/stitch/$(TOP).odb
+STITCH_DEF = $(BUILD_DIR)/stitch/$(TOP).def
+STITCH_NETLIST = $(BUILD_DIR)/stitch/$(TOP).v
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 MODE_SDCS = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
@@ -22,9 +25,9 @@ include tools/tools.mk
 include tools/reset_xcheck.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan power place check-floorplan equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci synth floorplan scan power place stitch check-floorplan equivalence early reset-xcheck picture clean FORCE
 
-all: place
+all: stitch
 
 -include model/model.mk
 
@@ -33,7 +36,7 @@ SIGNOFF_THREADS ?= 14
 
 ci: model reset-xcheck
 	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
-	$(MAKE) synth place check-floorplan equivalence early
+	$(MAKE) synth place stitch check-floorplan equivalence early
 
 # Each stage keeps a hash of its inputs' contents and of the settings given on
 # the command line. The stamp is rewritten only when the hash changes, so a
@@ -54,7 +57,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 synth: $(NETLIST)
 
-# floorplan, scan flops, power grid, placement
+# floorplan, scan flops, power grid, placement, scan chains
 $(BUILD_DIR)/floorplan/inputs.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/floorplan.tcl $(LAYOUT_SCRIPTS))
 
@@ -82,30 +85,40 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
 
+$(BUILD_DIR)/stitch/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/scan_stitch.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS))
+
+$(STITCH_DB): $(BUILD_DIR)/stitch/inputs.sha
+	$(call run_layout,stitch,scan_stitch)
+	$(call run_timing,stitch)
+
+$(STITCH_DEF) $(STITCH_NETLIST): $(STITCH_DB)
+
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 power: $(POWER_DB)
 place: $(PLACE_DB)
+stitch: $(STITCH_DB)
 
 # checks
 # four-state run of the chip from unknown registers through both resets
 reset-xcheck:
 	$(run_reset_xcheck)
 
-check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
+check-floorplan: $(STITCH_DEF)
+	python3 scripts/check_floorplan.py --def $(STITCH_DEF) --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
 	  --pads $(PAD_LIST) --config flow/config.mk
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
-$(EQUIVALENCE_DIR)/inputs.sha: $(PLACE_NETLIST) FORCE
-	$(call stamp,$(PLACE_NETLIST) $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES))
+$(EQUIVALENCE_DIR)/inputs.sha: $(STITCH_NETLIST) FORCE
+	$(call stamp,$(STITCH_NETLIST) $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES))
 
 $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha
 	$(run_equivalence)
 
-early: $(PLACE_DEF)
-	signoff run signoff/cic.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD_DIR)/signoff/early
+early: $(STITCH_DEF)
+	signoff run signoff/cic.toml -j $(THREADS) --early $(STITCH_DEF) --out $(BUILD_DIR)/signoff/early
 
 # layout picture of the placed design, kept small for the run records
 picture: $(PLACE_DEF)
@@ -114,4 +127,4 @@ picture: $(PLACE_DEF)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/power \
-	  $(BUILD_DIR)/place $(EQUIVALENCE_DIR) $(BUILD_DIR)/signoff/early
+	  $(BUILD_DIR)/place $(BUILD_DIR)/stitch $(EQUIVALENCE_DIR) $(BUILD_DIR)/signoff/early

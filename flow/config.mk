@@ -60,7 +60,6 @@ export SCAN_CELL_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
 export SCAN_ENABLE_PAD = u_pad_scan_en_i
 export SCAN_EXCLUDED_CLOCKS = tck
 export SCAN_CHAINS = 8
-export SCAN_STITCH = no
 
 # power grid
 export CORE_RING_WIDTH = 10

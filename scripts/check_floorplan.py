@@ -341,28 +341,92 @@ def main():
                if plain <= tap_flops else f"plain flops outside the TAP domain, such as {sorted(plain - tap_flops)[:3]}")
     check.item("scan/enable", scanned <= enabled, f"every scan flop's SCE on the {settings['SCAN_ENABLE_PAD']} tree"
                if scanned <= enabled else f"{len(scanned - enabled)} scan flops not on the scan enable, such as {sorted(scanned - enabled)[:3]}")
-    looped = {name for name in scanned if source(net_of.get((name, "SCD")))[:2] == (name, "Q")}
-    if settings.get("SCAN_STITCH", "no") == "no":
-        check.item("scan/chains", looped == scanned, "not stitched: the flow does not stitch yet (SCAN_STITCH = no), so each scan input reads its own flop"
-                   if looped == scanned else f"{len(scanned - looped)} scan inputs are wired although the flow does not stitch")
-    else:
-        count = int(settings["SCAN_CHAINS"])
-        heads = {}
-        for chain in range(count):
-            pad = by_signal[f"link_i[{4 * chain}]"]
-            heads[chain] = {instance for instance, pin, _ in reach(net_of.get((pad, "p2c")), repeaters) if pin == "SCD"}
-        lengths = []
-        for chain, first in heads.items():
-            length, current, seen = 0, next(iter(first), None), set()
-            while current and current not in seen:
-                seen.add(current)
-                length += 1
-                following = [instance for instance, pin, _ in reach(net_of.get((current, "Q")), re.compile(r"^sg13g2_(buf|inv|dllrq)_")) if pin == "SCD"]
-                current = following[0] if following else None
-            lengths.append(length)
-        balanced = lengths and min(lengths) > 0 and (max(lengths) - min(lengths)) <= 0.01 * max(lengths)
-        check.item("scan/chains", len(lengths) == count and balanced and sum(lengths) == len(scanned),
-                   f"{len(lengths)} chains of {lengths} flops, {len(scanned)} scan flops")
+    def clock_domain(net):
+        # the pad or clock mux behind a clock pin, and the edge that the inverters on the way give it
+        inversions = 0
+        while net in drivers:
+            instance, pin = drivers[net]
+            master = components[instance].master
+            if master.startswith("sg13g2_inv_"):
+                inversions += 1
+                net = net_of.get((instance, "A"))
+            elif master.startswith("sg13g2_buf_"):
+                net = net_of.get((instance, "A"))
+            elif master.startswith("sg13g2_slgcp_"):
+                net = net_of.get((instance, "CLK"))
+            else:
+                return instance, "fall" if inversions % 2 else "rise"
+        return None, "unclocked"
+
+    count = int(settings["SCAN_CHAINS"])
+    exits = {int(found[1]): name for name in components
+             if (found := re.search(r"g_scan_out\[(\d+)\]\.u_scan_out_mux\.u_cell$", name))}
+    latch = re.compile(r"^sg13g2_dllrq_")
+    hop_cells = re.compile(r"^sg13g2_buf_")
+
+    def following(net, chain):
+        return [(instance, pin, inverted) for instance, pin, inverted in reach(net, hop_cells)
+                if (pin == "SCD" and components[instance].master in scan_cells)
+                or (pin == "D" and latch.match(components[instance].master))
+                or (pin == "A1" and instance == exits.get(chain))]
+
+    chains, faults, lockups, crossings, seen = [], [], 0, 0, set()
+    for chain in range(count):
+        entry = f"link_i[{4 * chain}]"
+        net, flops, pending, previous = net_of.get((by_signal[entry], "p2c")), [], [], None
+        while True:
+            found = following(net, chain)
+            if len(found) != 1:
+                faults.append(f"chain {chain} forks or stops after {flops[-1] if flops else entry} ({len(found)} next elements)")
+                break
+            instance, pin, inverted = found[0]
+            if inverted:
+                faults.append(f"chain {chain} is inverted before {instance}")
+            if pin == "A1":
+                break
+            if pin == "D":
+                pending.append(instance)
+                net = net_of.get((instance, "Q"))
+                continue
+            domain = clock_domain(net_of.get((instance, "CLK")))
+            if previous is not None and domain != previous:
+                crossings += 1
+                if len(pending) != 1:
+                    faults.append(f"chain {chain} changes from {previous} to {domain} before {instance} with {len(pending)} lockup latches")
+                else:
+                    gate = clock_domain(net_of.get((pending[0], "GATE_N")))
+                    # the latch is open while the capturing clock is low, on the launching branch if the edges agree
+                    branch = previous[0] if previous[1] == domain[1] else domain[0]
+                    reset = source(net_of.get((pending[0], "RESET_B")))
+                    if gate != (branch, domain[1]):
+                        faults.append(f"lockup {pending[0]} is gated by {gate}, not by {(branch, domain[1])}")
+                    if reset[0] is None or not components[reset[0]].master.startswith("sg13g2_tiehi") or reset[2]:
+                        faults.append(f"lockup {pending[0]} has RESET_B not tied high")
+            elif pending:
+                faults.append(f"chain {chain} has a lockup latch {pending[0]} where the clock does not change")
+            lockups += len(pending)
+            if instance in seen:
+                faults.append(f"{instance} is on a chain twice")
+                break
+            flops.append(instance)
+            seen.add(instance)
+            pending, previous = [], domain
+            net = net_of.get((instance, "Q"))
+        if flops and re.search(r"_sync\.stage1_q", flops[-1]):
+            faults.append(f"chain {chain} ends on the synchronizer stage {flops[-1]}")
+        chains.append(flops)
+    lengths = [len(flops) for flops in chains]
+    on_chains = {flop for flops in chains for flop in flops}
+    balanced = min(lengths) > 0 and max(lengths) - min(lengths) <= 0.01 * max(lengths)
+    check.item("scan/chains", len(chains) == count == len(exits) and balanced,
+               f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops from link_i[4c] to dout_o[c], within 1% of each other"
+               if balanced else f"chain lengths {lengths} are not within 1% of each other")
+    check.item("scan/coverage", on_chains == scanned,
+               f"each of the {len(scanned)} scan flops on exactly one chain" if on_chains == scanned else
+               f"{len(scanned - on_chains)} scan flops on no chain, such as {sorted(scanned - on_chains)[:3]}")
+    check.item("scan/lockups", not faults,
+               f"{lockups} lockup latches, one at each of the {crossings} changes of clock or edge; no chain ends on a synchronizer"
+               if not faults else "; ".join(faults[:5]))
 
     print(f"{check.failures} failed")
     return 1 if check.failures else 0
