@@ -23,9 +23,10 @@ LAYOUT_SCRIPTS = flow/util.tcl flow/config.mk flow/pad_list.tsv tools/tools.mk
 
 include tools/tools.mk
 include tools/reset_xcheck.mk
+include tools/scan_shift.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan power place stitch check-floorplan equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci synth floorplan scan power place stitch check-floorplan scan-shift equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -36,7 +37,7 @@ SIGNOFF_THREADS ?= 14
 
 ci: model reset-xcheck
 	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
-	$(MAKE) synth place stitch check-floorplan equivalence early
+	$(MAKE) synth place stitch check-floorplan scan-shift equivalence early
 
 # Each stage keeps a hash of its inputs' contents and of the settings given on
 # the command line. The stamp is rewritten only when the hash changes, so a
@@ -108,6 +109,13 @@ reset-xcheck:
 check-floorplan: $(STITCH_DEF)
 	python3 scripts/check_floorplan.py --def $(STITCH_DEF) --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
 	  --pads $(PAD_LIST) --config flow/config.mk
+
+# shift through every chain of the stitched netlist
+SCAN_SHIFT_NETLIST = $(STITCH_NETLIST)
+SCAN_SHIFT_REPORT = $(BUILD_DIR)/stitch/stitch.rpt
+
+scan-shift: $(SCAN_SHIFT_NETLIST)
+	$(call run_scan_shift,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_REPORT))
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
