@@ -60,10 +60,15 @@ module cic_core
   logic [15:0]     spi_rd_data;
   logic [7:0][7:0] fe_delay;
 
+  // the chip select clears the frame asynchronously, so test mode holds it selected like the resets
+  logic spi_select_n;
+
+  assign spi_select_n = spi_cs_ni & !test_mode_i;
+
   spi_slave u_spi_slave (
     .spi_clk_i  (spi_clk),
     .rst_ni     (spi_rst_n),
-    .spi_cs_ni  (spi_cs_ni),
+    .spi_cs_ni  (spi_select_n),
     .spi_mosi_i (spi_mosi_i),
     .spi_miso_o (spi_miso_o),
     .wr_toggle_o(spi_wr_toggle),

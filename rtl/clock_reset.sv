@@ -16,6 +16,7 @@ module clock_reset (
   output logic       spi_rst_no
 );
 
+  logic sync_rst_n;
   logic released;
   logic release_sample_q;
   logic release_previous_q;
@@ -28,9 +29,12 @@ module clock_reset (
   logic spi_release_q;
 
   // release of rst_ni
+  // test mode holds the synchronizers' own reset inactive too, so they shift on the chains
+  assign sync_rst_n = rst_ni | test_mode_i;
+
   sync_2ff u_release_sync (
     .clk_i (clk_i),
-    .rst_ni(rst_ni),
+    .rst_ni(sync_rst_n),
     .d_i   (1'b1),
     .q_o   (released)
   );
@@ -86,7 +90,7 @@ module clock_reset (
   // the SPI domain is released from the core clock while spi_cs_ni is high, when SCLK is idle.
   sync_2ff u_cs_sync (
     .clk_i (clk_i),
-    .rst_ni(rst_ni),
+    .rst_ni(sync_rst_n),
     .d_i   (spi_cs_ni),
     .q_o   (cs_high)
   );

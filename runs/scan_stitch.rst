@@ -52,4 +52,18 @@ The stitched netlist is proved equal to the RTL with ``scan_en_i`` and
 in the DEF (count, entry and exit, lengths within 1%, every scan flop on one
 chain, a latch at every change of clock or edge, no chain ending on a
 synchronizer's first stage). A copy of the DEF with one latch bypassed fails
-its lockup item. No scan shift simulation has been run yet.
+its lockup item.
+
+``make scan-shift`` then shifts a pattern of 2,738 bits into all eight
+chains of the stitched netlist at the 40 ns scan period, with the kit's cell
+models and no delays, and checks that each chain returns the bits after its
+length less one cycle for each falling-edge group (1,335 to 1,337 cycles). It
+passed 25 of 25 checks. Two swapped scan connections, an undriven scan input
+and a report one flop short each failed it. A bypassed lockup latch does not
+show there, because the models switch with no delay and no skew, so the
+latches rest on the DEF check alone.
+
+The first shift run showed that the SPI slave's frame registers and the
+reset synchronizers still took ``spi_cs_ni`` and ``rst_ni`` as asynchronous
+resets in test mode. Test mode now holds both inactive, and the shift run
+keeps ``rst_ni`` low and ``spi_cs_ni`` high to show it.

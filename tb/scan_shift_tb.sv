@@ -17,21 +17,18 @@ module scan_shift_tb;
   wire       miso;
   wire       tdo;
 
-  // The resets are inactive in test mode, but the release synchronizers are on
-  // the chains and take rst_ni as their own reset, so it stays high. The TAP
-  // stays in reset, which keeps the boundary-scan cells off the output pads.
-  // spi_cs_ni is held low, because a high chip select resets the SPI frame
-  // registers in test mode too.
+  // rst_ni and spi_cs_ni stay asserted to show that test mode holds both resets inactive;
+  // the TAP stays in reset, which keeps the boundary-scan cells off the output pads
   cic_chip dut (
     .clk_i      (clk),
-    .rst_ni     (1'b1),
+    .rst_ni     (1'b0),
     .trig_i     (1'b0),
     .link_i     (link),
     .fe_clk_o   (fe_clk),
     .dout_o     (dout),
     .dclk_o     (dclk),
     .spi_sclk_i (1'b0),
-    .spi_cs_ni  (1'b0),
+    .spi_cs_ni  (1'b1),
     .spi_mosi_i (1'b0),
     .spi_miso_o (miso),
     .tck_i      (1'b0),
