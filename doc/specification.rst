@@ -134,7 +134,10 @@ with a macro area of 9 x 93,180.5 + 2 x 79,720.9 = 998,067 um2. With 30,000
 cells of about 22 um2 after scan the side is about 1,720 um. The pad ring
 lies 140 um inside the die edge (seal ring and bond pads), is 180 um deep, and
 40 um separate it from the core for the core ring and the pad connections,
-so the die side is the core side plus 720 um. Twenty 80 um pads take 1,600 um
+which is 360 um on each side. The 360 um is rounded up to 362.88 um, the
+first point on both the site and the row grid, so the die side is the core
+side plus 725.76 um. At the chosen window the core side is 2,003.4 um and the
+die 2,729.16 um, because the netlist is more than twice the planned size. Twenty 80 um pads take 1,600 um
 of the 1,800 um of each side.
 
 Data flow from west and north to east. The eight hit-map buffers form one
@@ -146,9 +149,10 @@ logic, about 52,000 um2 in 102,000 um2. The column is
 core edge. Chips 0 to 3 take the two lower pairs, nearest the west link pads,
 and chips 4 to 7 the two upper pairs, nearest the north link pads. The
 clusterizers sit east of the column where the channels open. The list banks
-lie east of them with their pin edges toward the merger, and the output buffer
-lies against the east core edge with its pin edge toward the framer and the
-output pads. Clock and reset logic, SPI, TAP, BIST sequencers and scan
+stand one above the other against the east edge, their pin edges facing
+across the merger's 130 um channel, and the output buffer stands above them
+against the east edge with its pin edge down, over a 100 um channel for its
+port, collar and framer at mid-height by the output pads. Clock and reset logic, SPI, TAP, BIST sequencers and scan
 control sit along the south edge by their pads.
 
 The macros block Metal1 to Metal4. Signals that cross a macro use Metal5,
