@@ -137,8 +137,8 @@ lies 140 um inside the die edge (seal ring and bond pads), is 180 um deep, and
 which is 360 um on each side. The 360 um is rounded up to 362.88 um, the
 first point on both the site and the row grid, so the die side is the core
 side plus 725.76 um. At the chosen window the core side is 2,003.4 um and the
-die 2,729.16 um, because the netlist is more than twice the planned size. Twenty 80 um pads take 1,600 um
-of the 1,800 um of each side.
+die 2,729.16 um, because the netlist is more than twice the planned size.
+Twenty 80 um pads take 1,600 um of the 1,800 um of each side.
 
 Data flow from west and north to east. The eight hit-map buffers form one
 column against the west core edge, unrotated, as four pairs that face each
