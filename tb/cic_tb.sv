@@ -574,23 +574,22 @@ module cic_tb;
 
     u_monitor.enabled = 0;
     u_receiver.enabled = 0;
+    // test mode holds the chip select low, so a frame starts at the first clk_i edge in it
     @(negedge clk);
-    test_mode = 1'b1;
     u_spi.manual = 1;
     u_spi.manual_sclk = 1'b0;
-    repeat (4)
-      @(posedge clk);
-    #(1.0);
     u_spi.manual_cs_n = 1'b0;
     command = {1'b1, 7'(ID)};
+    u_spi.manual_mosi = command[7];
+    test_mode = 1'b1;
     read_back = '0;
     for (int edge_index = 1; edge_index <= 32; edge_index++) begin
-      @(negedge clk);
-      u_spi.manual_mosi = edge_index <= 8 ? command[8 - edge_index] : 1'b0;
       @(posedge clk);
       #(0.1);
       if (edge_index > 16)
         read_back[32 - edge_index] = miso;
+      @(negedge clk);
+      u_spi.manual_mosi = edge_index < 8 ? command[7 - edge_index] : 1'b0;
     end
     @(negedge clk);
     u_spi.manual_cs_n = 1'b1;
