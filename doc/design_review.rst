@@ -77,8 +77,8 @@ First review
        from one reset value, the slave waits for ``spi_cs_ni`` high, and BIST
        starts on a rising edge whose detector loads the synchronized level in
        reset.
-     - ``test=spi``, ``test=resets``; the four-state reset simulation is
-       not written yet
+     - ``test=spi``, ``test=resets``, ``make reset-xcheck`` (no control
+       output unknown after the resets)
    * - L5
      - Clearing the divider at reset cut a 2.5 ns pulse on the forwarded
        clocks.
