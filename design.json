@@ -21,6 +21,7 @@
     "rtl/strip_cluster.sv",
     "rtl/pixel_table.sv",
     "rtl/pixel_ops.sv",
+    "rtl/pixel_runs.sv",
     "rtl/pixel_window.sv",
     "rtl/pixel_cluster.sv",
     "rtl/list_bank.sv",

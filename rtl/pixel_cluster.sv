@@ -224,6 +224,8 @@ module pixel_cluster #(
   logic             edge_left;
   logic             tag_q;
   logic             commit;
+  logic [2:0]       next_chip;
+  logic [2:0]       next_pair;
 
   assign number = queue_number_q[queue_read_q];
   assign overflow = queue_overflow_q[queue_read_q];
@@ -260,6 +262,10 @@ module pixel_cluster #(
   logic   [7:0][1:0]                  column_hit_q;
   label_t [7:0]                       retire_label_q;
   logic                               retire_q;
+  label_t [PAIRS-1:0]                 chunk_label;
+  logic   [PAIRS-1:0][1:0]            chunk_hit;
+  label_t [7:0]                       column_next;
+  logic   [7:0][1:0]                  column_hit_next;
 
   // The kept labels lag one step: the merges of the last step are held as a
   // map and applied as the labels are read, and written back with the next
@@ -267,6 +273,7 @@ module pixel_cluster #(
   // keeps the wide rewrite off the merge loop.
   label_t [SLOTS-1:0]            map_from_q;
   label_t [SLOTS-1:0]            map_to_q;
+  logic   [SLOTS-1:0]            map_finish_q;
   label_t [STEPS-1:0][PAIRS-1:0] store_now;
   label_t [7:0]                  edge_now;
   label_t [7:0]                  column_now;
@@ -289,18 +296,20 @@ module pixel_cluster #(
   logic [1:0]         left_hit;
   logic               below_hit;
 
+  label_t [SLOTS-1:0] slot_raw;
+
   always_comb begin
-    slot_label = '0;
+    slot_raw = '0;
     above = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      slot_label[1+pair] = store_now[0][pair];
+      slot_raw[1+pair] = store_label_q[0][pair];
       above[1+2*pair] = store_hit_q[0][pair][0];
       if (2 * pair + 1 < WINDOW) begin
         above[2+2*pair] = store_hit_q[0][pair][1];
       end
     end
     if (!last_step) begin
-      slot_label[SLOT_RIGHT] = store_now[1][0];
+      slot_raw[SLOT_RIGHT] = store_label_q[1][0];
       above[WINDOW+1] = store_hit_q[1][0][0];
     end
     if (first_step) begin
@@ -308,55 +317,109 @@ module pixel_cluster #(
       below_hit = 1'b0;
       if (edge_left) begin
         if (pair_q != 3'd0) begin
-          slot_label[0] = edge_now[pair_q-1];
+          slot_raw[0] = edge_label_q[pair_q-1];
           above[0] = edge_hit_q[pair_q-1][1];
         end
-        slot_label[SLOT_LEFT] = edge_now[pair_q];
+        slot_raw[SLOT_LEFT] = edge_label_q[pair_q];
         left_hit = edge_hit_q[pair_q];
         if (pair_q != 3'd7) begin
-          slot_label[SLOT_BELOW] = edge_now[pair_q+1];
+          slot_raw[SLOT_BELOW] = edge_label_q[pair_q+1];
           below_hit = edge_hit_q[pair_q+1][0];
         end
       end
     end else begin
-      slot_label[0] = corner_label_q;
+      slot_raw[0] = corner_label_q;
       above[0] = corner_hit_q;
-      slot_label[SLOT_LEFT] = left_label_q;
+      slot_raw[SLOT_LEFT] = left_label_q;
       left_hit = left_hit_q;
       below_hit = 1'b0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_label[slot] = relabel(slot_raw[slot], map_from_q, map_to_q);
     end
   end
 
   // labels that stay kept after this step
-  // Column 119 of the previous chip is dropped after the last step of a chip,
-  // so its clusters close there.
   localparam int POSITIONS = (STEPS - 1) * PAIRS + 16;
 
   logic chip_end;
 
   assign chip_end = last_step && pair_q == 3'd7;
 
-  label_t [POSITIONS-1:0] position;
-  logic   [SLOTS-1:0]     present;
+  // A kept label and a slot name one cluster when their stored labels are
+  // equal, or when both are labels of one class of the last step, whose map
+  // is still pending. Column 119 of the previous chip is dropped after the
+  // last step of a chip, so its clusters close there.
+  label_t [POSITIONS-1:0]        position;
+  logic   [SLOTS-1:0]            present;
+  logic   [SLOTS-1:0]            from_present;
+  logic   [SLOTS-1:0][SLOTS-1:0] slot_from;
+  logic   [SLOTS-1:0][SLOTS-1:0] map_reach_q;
 
   always_comb begin
     for (int step = 1; step < STEPS; step++) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
-        position[(step-1)*PAIRS+pair] = store_now[step][pair];
+        position[(step-1)*PAIRS+pair] = store_label_q[step][pair];
       end
     end
     for (int row_pair = 0; row_pair < 8; row_pair++) begin
-      position[(STEPS-1)*PAIRS+row_pair] = column_now[row_pair];
-      position[(STEPS-1)*PAIRS+8+row_pair] = edge_now[row_pair];
+      position[(STEPS-1)*PAIRS+row_pair] = column_label_q[row_pair];
+      position[(STEPS-1)*PAIRS+8+row_pair] = edge_label_q[row_pair];
     end
     present = '0;
+    from_present = '0;
     for (int index = 0; index < POSITIONS; index++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        present[slot] = present[slot] || ((index < POSITIONS - 8 || !chip_end)
-          && slot_label[slot] != '0 && position[index] == slot_label[slot]);
+      if (position[index] != '0 && (index < POSITIONS - 8 || !chip_end)) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          present[slot] = present[slot] || position[index] == slot_raw[slot];
+          from_present[slot] = from_present[slot] || position[index] == map_from_q[slot];
+        end
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        slot_from[slot][other] = slot_raw[slot] != '0 && slot_raw[slot] == map_from_q[other];
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        present[slot] = present[slot] || (from_present[other] && |(map_reach_q[other] & slot_from[slot]));
       end
     end
   end
+
+  function automatic logic [SLOTS-1:0] present_direct(
+    input label_t [POSITIONS-1:0] kept,
+    input label_t [SLOTS-1:0]     labels,
+    input logic                   without_edge
+  );
+    logic [SLOTS-1:0] result;
+    result = '0;
+    for (int index = 0; index < POSITIONS; index++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if ((index < POSITIONS - 8 || !without_edge) && labels[slot] != '0 && kept[index] == labels[slot]) begin
+          result[slot] = 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  label_t [POSITIONS-1:0] position_now;
+
+  always_comb begin
+    for (int step = 1; step < STEPS; step++) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        position_now[(step-1)*PAIRS+pair] = store_now[step][pair];
+      end
+    end
+    for (int row_pair = 0; row_pair < 8; row_pair++) begin
+      position_now[(STEPS-1)*PAIRS+row_pair] = column_now[row_pair];
+      position_now[(STEPS-1)*PAIRS+8+row_pair] = edge_now[row_pair];
+    end
+  end
+
+  a_present: assert property (@(posedge clk_i) present == present_direct(position_now, slot_label, chip_end));
 
   // class resolution
   logic                          keep_row;
@@ -385,12 +448,123 @@ module pixel_cluster #(
   logic [SLOTS-1:0][SLOTS-1:0] reach;
   logic [SLOTS-1:0]            left_class;
 
+  // runs of this step
+  logic [WINDOW-1:0][WINDOW-1:0] in_run;
+  logic [SLOTS-1:0][WINDOW-1:0]  touched;
+  logic [SLOTS-1:0][SLOTS-1:0]   local_now;
+
+  pixel_runs #(
+    .WINDOW(WINDOW)
+  ) u_runs (
+    .above_i  (above),
+    .left_i   (left_hit),
+    .below_i  (below_hit),
+    .hit0_i   (hit0),
+    .hit1_i   (hit1),
+    .in_run_o (in_run),
+    .touched_o(touched),
+    .local_o  (local_now)
+  );
+
+  // Slots that share a run are found a step ahead from the hits of the next
+  // step, which do not depend on labels, so the closure starts from flops.
+  // A window waiting for its words has its step worked out when they load.
+  logic [2:0]                  ahead_chip;
+  logic [2:0]                  ahead_pair;
+  logic                        ahead_first;
+  logic                        ahead_last;
+  logic [3:0]                  ahead_step;
+  logic [3:0][63:0]            ahead_word;
+  logic [WIDTH-1:0]            ahead_row0;
+  logic [WIDTH-1:0]            ahead_row1;
+  logic [7:0][1:0]             ahead_edge_hit;
+  logic [WINDOW-1:0]           ahead_hit0;
+  logic [WINDOW-1:0]           ahead_hit1;
+  logic [WINDOW+1:0]           ahead_above;
+  logic [1:0]                  ahead_left;
+  logic                        ahead_below;
+  logic [SLOTS-1:0][SLOTS-1:0] ahead_local;
+  logic [SLOTS-1:0][SLOTS-1:0] local_q;
+  logic                        ahead_load;
+
+  assign ahead_chip = word_valid_q ? next_chip : chip_q;
+  assign ahead_pair = word_valid_q ? next_pair : pair_q;
+  assign ahead_first = !word_valid_q || last_step;
+  assign ahead_last = word_valid_q && step_q == 4'(STEPS - 2);
+  assign ahead_step = ahead_first ? 4'd0 : step_q + 4'd1;
+  assign ahead_word = ahead_first ? next_word_q : word_q;
+  assign ahead_row0 = WIDTH'({ahead_word[1][55:0], ahead_word[0]});
+  assign ahead_row1 = WIDTH'({ahead_word[3][55:0], ahead_word[2]});
+  assign ahead_edge_hit = (word_valid_q && chip_end) ? column_hit_next : edge_hit_q;
+  assign ahead_load = commit || (take_next && !word_valid_q);
+
+  always_comb begin
+    ahead_hit0 = '0;
+    ahead_hit1 = '0;
+    for (int step = 0; step < STEPS; step++) begin
+      if (ahead_step == 4'(step)) begin
+        ahead_hit0 = ahead_row0[step*WINDOW+:WINDOW];
+        ahead_hit1 = ahead_row1[step*WINDOW+:WINDOW];
+      end
+    end
+    ahead_above = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      ahead_above[1+2*pair] = word_valid_q ? store_hit_q[1][pair][0] : store_hit_q[0][pair][0];
+      if (2 * pair + 1 < WINDOW) begin
+        ahead_above[2+2*pair] = word_valid_q ? store_hit_q[1][pair][1] : store_hit_q[0][pair][1];
+      end
+    end
+    if (!ahead_last) begin
+      ahead_above[WINDOW+1] = word_valid_q ? store_hit_q[2][0][0] : store_hit_q[1][0][0];
+    end
+    ahead_left = '0;
+    ahead_below = 1'b0;
+    if (!ahead_first) begin
+      ahead_above[0] = above[WINDOW];
+      ahead_left = {hit1[WINDOW-1], hit0[WINDOW-1]};
+    end else if (ahead_chip != 3'd0) begin
+      if (ahead_pair != 3'd0) begin
+        ahead_above[0] = ahead_edge_hit[ahead_pair-1][1];
+      end
+      ahead_left = ahead_edge_hit[ahead_pair];
+      if (ahead_pair != 3'd7) begin
+        ahead_below = ahead_edge_hit[ahead_pair+1][0];
+      end
+    end
+  end
+
+  pixel_runs #(
+    .WINDOW(WINDOW)
+  ) u_runs_ahead (
+    .above_i  (ahead_above),
+    .left_i   (ahead_left),
+    .below_i  (ahead_below),
+    .hit0_i   (ahead_hit0),
+    .hit1_i   (ahead_hit1),
+    .in_run_o (),
+    .touched_o(),
+    .local_o  (ahead_local)
+  );
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      local_q <= '0;
+    end else if (ahead_load) begin
+      local_q <= ahead_local;
+    end
+  end
+
+  a_local_ahead: assert property (@(posedge clk_i) !word_valid_q || local_q == local_now);
+
   pixel_window #(
     .WINDOW    (WINDOW),
     .LABEL_BITS(LABEL_BITS)
   ) u_window (
     .slot_label_i  (slot_label),
     .same_i        (same_q),
+    .local_i       (local_q),
+    .in_run_i      (in_run),
+    .touched_i     (touched),
     .above_i       (above),
     .left_i        (left_hit),
     .below_i       (below_hit),
@@ -425,8 +599,8 @@ module pixel_cluster #(
   // or when both fall into one class of this step, so the compare stays off
   // the merge loop.
   function automatic logic [SLOTS-1:0] class_of(
-    input label_t                      label,
-    input label_t [SLOTS-1:0]          slots,
+    input label_t                        label,
+    input label_t [SLOTS-1:0]            slots,
     input logic   [SLOTS-1:0][SLOTS-1:0] classes
   );
     logic [SLOTS-1:0] result;
@@ -449,8 +623,6 @@ module pixel_cluster #(
     return result;
   endfunction
 
-  logic [2:0]                    next_chip;
-  logic [2:0]                    next_pair;
   logic                          next_edge;
   logic                          next_last;
   label_t [7:0]                  next_edge_source;
@@ -681,10 +853,6 @@ module pixel_cluster #(
   assign end_dropped_o = end_dropped_q;
 
   // new row chunk and column 119 after this step
-  label_t [PAIRS-1:0]      chunk_label;
-  logic   [PAIRS-1:0][1:0] chunk_hit;
-  label_t [7:0]            column_next;
-  logic   [7:0][1:0]       column_hit_next;
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -722,9 +890,13 @@ module pixel_cluster #(
       column_hit_q <= '0;
       map_from_q <= '0;
       map_to_q <= '0;
+      map_finish_q <= '0;
+      map_reach_q <= '0;
     end else if (commit) begin
+      map_reach_q <= reach;
       map_from_q <= slot_label;
       map_to_q <= survivor;
+      map_finish_q <= finish;
       step_q <= last_step ? 4'd0 : step_q + 4'd1;
       if (last_step) begin
         pair_q <= pair_q + 3'd1;
@@ -744,7 +916,7 @@ module pixel_cluster #(
       store_label_q[STEPS-1] <= chunk_label;
 
       corner_hit_q <= !last_step && above[WINDOW];
-      corner_label_q <= (!last_step && above[WINDOW]) ? survivor[PAIRS] : '0;
+      corner_label_q <= (!last_step && above[WINDOW]) ? slot_label[PAIRS] : '0;
       left_hit_q <= last_step ? 2'b00 : {hit1[WINDOW-1], hit0[WINDOW-1]};
       left_label_q <= (!last_step && (hit0[WINDOW-1] || hit1[WINDOW-1])) ? column_label[WINDOW-1] : '0;
 
@@ -764,17 +936,26 @@ module pixel_cluster #(
   end
 
   // clusters of column 119 of the previous chip close at the end of a chip
-  logic [7:0] retire;
-  logic       retire_load;
+  // The labels kept at the last step of a chip are read through that step's
+  // map. Those whose class closed in that step are gone already.
+  label_t [7:0] retire_now;
+  logic   [7:0] retire;
+  logic         retire_load;
 
   always_comb begin
     for (int row_pair = 0; row_pair < 8; row_pair++) begin
-      retire[row_pair] = retire_q && retire_label_q[row_pair] != '0;
+      retire_now[row_pair] = relabel_open(retire_label_q[row_pair], map_from_q, map_to_q, map_finish_q);
+    end
+  end
+
+  always_comb begin
+    for (int row_pair = 0; row_pair < 8; row_pair++) begin
+      retire[row_pair] = retire_q && retire_now[row_pair] != '0;
       for (int other = 0; other < 8; other++) begin
-        if (retire_label_q[row_pair] == edge_now[other]) begin
+        if (retire_now[row_pair] == edge_now[other]) begin
           retire[row_pair] = 1'b0;
         end
-        if (other < row_pair && retire_label_q[row_pair] == retire_label_q[other]) begin
+        if (other < row_pair && retire_now[row_pair] == retire_now[other]) begin
           retire[row_pair] = 1'b0;
         end
       end
@@ -790,7 +971,7 @@ module pixel_cluster #(
     end else if (commit && chip_end) begin
       retire_q <= 1'b1;
       for (int row_pair = 0; row_pair < 8; row_pair++) begin
-        retire_label_q[row_pair] <= relabel_open(edge_now[row_pair], slot_label, survivor, finish);
+        retire_label_q[row_pair] <= edge_now[row_pair];
       end
     end else if (commit || retire_load) begin
       retire_q <= 1'b0;
@@ -852,7 +1033,7 @@ module pixel_cluster #(
     .pair_i        (pair_q),
     .base_i        (7'(int'(step_q) * WINDOW)),
     .retire_i      (retire),
-    .retire_label_i(retire_label_q),
+    .retire_label_i(retire_now),
     .op_valid_o    (op_valid),
     .op_kind_o     (op_kind),
     .op_label_o    (op_label),

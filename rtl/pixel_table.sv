@@ -54,17 +54,6 @@ module pixel_table #(
     return sum[8] ? 8'hFF : sum[7:0];
   endfunction
 
-  // operation register
-  logic                  op_valid_q;
-  logic [2:0]            op_kind_q;
-  logic [LABEL_BITS-1:0] op_label_q;
-  logic [7:0]            op_count_q;
-  logic [13:0]           op_first_q;
-  logic [8:0]            op_entry_q;
-  logic                  op_has_q;
-  logic                  op_finish_q;
-  logic                  op_release_q;
-
   // bank write register
   logic        wr_valid_q;
   logic [8:0]  wr_entry_q;
@@ -104,90 +93,182 @@ module pixel_table #(
 
   assign {drain_any, drain_label} = lowest_one(LABELS'({release_q, 1'b0}));
 
-  // operation step
-  logic                  op_reads;
-  logic                  op_bank;
-  logic                  op_go;
-  logic                  drain_go;
-  logic [LABEL_BITS-1:0] read_label;
-  cluster_t              read_entry;
-  cluster_t              merged;
-  logic [8:0]            later_entry;
-  logic                  later_has;
-  logic                  loaded_first;
-  logic [8:0]            count_sum;
+  // The read, modify and write of an entry take two stages. Stage a reads
+  // the table and stage b writes it, so an entry that stage b writes is
+  // passed straight to stage a when both name it. A drain reads in any cycle
+  // in which stage a does not.
+  logic                  a_valid_q;
+  logic [2:0]            a_kind_q;
+  logic [LABEL_BITS-1:0] a_label_q;
+  logic [7:0]            a_count_q;
+  logic [13:0]           a_first_q;
+  logic [8:0]            a_entry_q;
+  logic                  a_has_q;
+  logic                  a_finish_q;
+  logic                  a_release_q;
+  logic                  b_valid_q;
+  logic [2:0]            b_kind_q;
+  logic [LABEL_BITS-1:0] b_label_q;
+  logic [7:0]            b_count_q;
+  logic [13:0]           b_first_q;
+  logic [8:0]            b_entry_q;
+  logic                  b_has_q;
+  logic                  b_finish_q;
+  logic                  b_release_q;
+  cluster_t              b_read_q;
 
-  assign op_reads = op_kind_q inside {OP_ADD, OP_FINISH, OP_LOAD, OP_MERGE};
-  assign read_label = (op_valid_q && op_reads) ? op_label_q : drain_label;
-  assign read_entry = table_q[read_label];
-  assign loaded_first = order_key(loaded_q.first) < order_key(read_entry.first);
-  assign later_entry = loaded_first ? read_entry.entry : loaded_q.entry;
-  assign later_has = loaded_first ? read_entry.has : loaded_q.has;
-  assign count_sum = {1'b0, read_entry.count} + {1'b0, (op_kind_q == OP_MERGE) ? loaded_q.count : op_count_q};
+  // stage b
+  cluster_t   merged;
+  cluster_t   written;
+  logic       loaded_first;
+  logic [8:0] later_entry;
+  logic       later_has;
+  logic [8:0] count_sum;
+  logic       b_writes;
+  logic       b_bank;
+  logic       b_go;
+
+  assign loaded_first = order_key(loaded_q.first) < order_key(b_read_q.first);
+  assign later_entry = loaded_first ? b_read_q.entry : loaded_q.entry;
+  assign later_has = loaded_first ? b_read_q.has : loaded_q.has;
+  assign count_sum = {1'b0, b_read_q.count} + {1'b0, (b_kind_q == OP_MERGE) ? loaded_q.count : b_count_q};
 
   always_comb begin
-    merged = loaded_first ? loaded_q : read_entry;
+    merged = loaded_first ? loaded_q : b_read_q;
     merged.count = saturate(count_sum);
-  end
-
-  // A merge waits for the write port even when it has no entry to empty, so
-  // the handshake does not depend on the table read.
-  assign op_bank = (op_kind_q == OP_EMPTY) || (op_kind_q == OP_MERGE && later_has);
-  assign op_go = op_valid_q && (!(op_kind_q inside {OP_EMPTY, OP_MERGE}) || wr_free);
-  assign drain_go = drain_any && wr_free && !(op_valid_q && (op_reads || op_bank));
-  assign op_ready_o = !op_valid_q || op_go;
-
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      op_valid_q <= 1'b0;
-      op_kind_q <= OP_INIT;
-      op_label_q <= '0;
-      op_count_q <= '0;
-      op_first_q <= '0;
-      op_entry_q <= '0;
-      op_has_q <= 1'b0;
-      op_finish_q <= 1'b0;
-      op_release_q <= 1'b0;
-    end else if (!op_ready_o) begin
-      op_release_q <= op_release_q || release_all_i;
-    end else begin
-      op_valid_q <= op_valid_i;
-      op_kind_q <= op_kind_i;
-      op_label_q <= op_label_i;
-      op_count_q <= op_count_i;
-      op_first_q <= op_first_i;
-      op_entry_q <= op_entry_i;
-      op_has_q <= op_has_i;
-      op_finish_q <= op_finish_i;
-      op_release_q <= op_release_i;
-    end
-  end
-
-  // table entries, each clocked only when written
-  cluster_t written;
-
-  always_comb begin
-    written = merged;
-    case (op_kind_q)
-      OP_INIT: written = '{first: op_first_q, entry: op_entry_q, has: op_has_q, count: op_count_q};
+    case (b_kind_q)
+      OP_INIT: written = '{first: b_first_q, entry: b_entry_q, has: b_has_q, count: b_count_q};
       OP_ADD, OP_FINISH: begin
-        written = read_entry;
+        written = b_read_q;
         written.count = saturate(count_sum);
       end
       default: written = merged;
     endcase
   end
 
+  // A merge waits for the write port even when it empties nothing, so the
+  // handshake does not depend on the table read.
+  assign b_writes = b_kind_q inside {OP_INIT, OP_ADD, OP_FINISH, OP_MERGE};
+  assign b_bank = b_kind_q inside {OP_EMPTY, OP_MERGE};
+  assign b_go = b_valid_q && (!b_bank || wr_free);
+
+  // stage a
+  logic                  a_moves;
+  logic                  a_ready;
+  logic                  a_reads;
+  logic [LABEL_BITS-1:0] read_label;
+  cluster_t              read_entry;
+  cluster_t              a_read;
+
+  assign a_moves = a_valid_q && (!b_valid_q || b_go);
+  assign a_ready = !a_valid_q || a_moves;
+  assign a_reads = a_valid_q && a_kind_q inside {OP_ADD, OP_FINISH, OP_LOAD, OP_MERGE};
+  assign op_ready_o = a_ready;
+  assign read_label = a_reads ? a_label_q : drain_label;
+  assign read_entry = table_q[read_label];
+
+  always_comb begin
+    a_read = read_entry;
+    if (b_valid_q && b_writes && b_label_q == a_label_q) begin
+      a_read = written;
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      a_valid_q <= 1'b0;
+      a_kind_q <= OP_INIT;
+      a_label_q <= '0;
+      a_count_q <= '0;
+      a_first_q <= '0;
+      a_entry_q <= '0;
+      a_has_q <= 1'b0;
+      a_finish_q <= 1'b0;
+      a_release_q <= 1'b0;
+    end else if (!a_ready) begin
+      a_release_q <= a_release_q || release_all_i;
+    end else begin
+      a_valid_q <= op_valid_i;
+      a_kind_q <= op_kind_i;
+      a_label_q <= op_label_i;
+      a_count_q <= op_count_i;
+      a_first_q <= op_first_i;
+      a_entry_q <= op_entry_i;
+      a_has_q <= op_has_i;
+      a_finish_q <= op_finish_i;
+      a_release_q <= op_release_i;
+    end
+  end
+
+  // drain of one released record
+  logic                  d_valid_q;
+  logic [LABEL_BITS-1:0] d_label_q;
+  cluster_t              d_read_q;
+  logic                  d_go;
+  logic                  drain_take;
+
+  assign d_go = d_valid_q && wr_free && !(b_valid_q && b_bank);
+  assign drain_take = drain_any && !a_reads && (!d_valid_q || d_go);
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      d_valid_q <= 1'b0;
+      d_label_q <= '0;
+    end else if (!d_valid_q || d_go) begin
+      d_valid_q <= drain_take;
+      d_label_q <= drain_label;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (drain_take) begin
+      d_read_q <= read_entry;
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      b_valid_q <= 1'b0;
+      b_kind_q <= OP_INIT;
+      b_label_q <= '0;
+      b_count_q <= '0;
+      b_first_q <= '0;
+      b_entry_q <= '0;
+      b_has_q <= 1'b0;
+      b_finish_q <= 1'b0;
+      b_release_q <= 1'b0;
+    end else if (b_valid_q && !b_go) begin
+      b_release_q <= b_release_q || release_all_i;
+    end else begin
+      b_valid_q <= a_valid_q;
+      b_kind_q <= a_kind_q;
+      b_label_q <= a_label_q;
+      b_count_q <= a_count_q;
+      b_first_q <= a_first_q;
+      b_entry_q <= a_entry_q;
+      b_has_q <= a_has_q;
+      b_finish_q <= a_finish_q;
+      b_release_q <= a_release_q || release_all_i;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (a_moves) begin
+      b_read_q <= a_read;
+    end
+    if (b_go && b_kind_q == OP_LOAD) begin
+      loaded_q <= b_read_q;
+      loaded_label_q <= b_label_q;
+    end
+  end
+
+  // table entries, each clocked only when written
   for (genvar label = 1; label < CLUSTERS; label++) begin : g_entry
     logic entry_clk;
-    logic write;
-
-    assign write = op_go && op_label_q == LABEL_BITS'(label)
-      && op_kind_q inside {OP_INIT, OP_ADD, OP_FINISH, OP_MERGE};
 
     clock_gate u_entry_gate (
       .clk_i    (clk_i),
-      .enable_i (write),
+      .enable_i (b_go && b_writes && b_label_q == LABEL_BITS'(label)),
       .scan_en_i(scan_en_i),
       .clk_o    (entry_clk)
     );
@@ -206,13 +287,6 @@ module pixel_table #(
   end
 
   assign table_q[0] = '0;
-
-  always_ff @(posedge clk_i) begin
-    if (op_go && op_kind_q == OP_LOAD) begin
-      loaded_q <= read_entry;
-      loaded_label_q <= op_label_q;
-    end
-  end
 
   // free labels, handed out two a cycle into the fresh slots
   // A slot taken by a step is filled again at the same edge, so the next
@@ -275,6 +349,8 @@ module pixel_table #(
   end
 
   // label flags
+  // A record leaves the released set as its drain starts, so it is taken
+  // once.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       busy_q <= '0;
@@ -290,30 +366,32 @@ module pixel_table #(
       if (any_free && |fill_high) begin
         busy_q[high_free] <= 1'b1;
       end
-      if (op_go) begin
-        case (op_kind_q)
+      if (drain_take) begin
+        held_q[drain_label] <= 1'b0;
+        release_q[drain_label] <= 1'b0;
+      end
+      if (d_go) begin
+        busy_q[d_label_q] <= 1'b0;
+      end
+      if (b_go) begin
+        case (b_kind_q)
           OP_INIT: begin
-            held_q[op_label_q] <= op_finish_q;
-            release_q[op_label_q] <= op_finish_q && (op_release_q || release_all_i);
+            held_q[b_label_q] <= b_finish_q;
+            release_q[b_label_q] <= b_finish_q && (b_release_q || release_all_i);
           end
           OP_FINISH: begin
-            held_q[op_label_q] <= 1'b1;
-            release_q[op_label_q] <= op_release_q || release_all_i;
+            held_q[b_label_q] <= 1'b1;
+            release_q[b_label_q] <= b_release_q || release_all_i;
           end
           OP_RETIRE: begin
-            held_q[op_label_q] <= 1'b1;
-            release_q[op_label_q] <= 1'b1;
+            held_q[b_label_q] <= 1'b1;
+            release_q[b_label_q] <= 1'b1;
           end
           OP_MERGE: begin
             busy_q[loaded_label_q] <= 1'b0;
           end
           default: ;
         endcase
-      end
-      if (drain_go) begin
-        busy_q[drain_label] <= 1'b0;
-        held_q[drain_label] <= 1'b0;
-        release_q[drain_label] <= 1'b0;
       end
     end
   end
@@ -326,14 +404,18 @@ module pixel_table #(
       wr_data_q <= '0;
     end else if (wr_free) begin
       wr_valid_q <= 1'b0;
-      if (op_go && op_bank) begin
+      if (b_go && b_kind_q == OP_EMPTY) begin
         wr_valid_q <= 1'b1;
-        wr_entry_q <= (op_kind_q == OP_EMPTY) ? op_entry_q : later_entry;
+        wr_entry_q <= b_entry_q;
         wr_data_q <= '0;
-      end else if (drain_go && read_entry.has) begin
-        wr_valid_q <= 1'b1;
-        wr_entry_q <= read_entry.entry;
-        wr_data_q <= {2'b10, read_entry.first, 8'd0, read_entry.count};
+      end else if (b_go && b_kind_q == OP_MERGE) begin
+        wr_valid_q <= later_has;
+        wr_entry_q <= later_entry;
+        wr_data_q <= '0;
+      end else if (d_go) begin
+        wr_valid_q <= d_read_q.has;
+        wr_entry_q <= d_read_q.entry;
+        wr_data_q <= {2'b10, d_read_q.first, 8'd0, d_read_q.count};
       end
     end
   end
@@ -343,6 +425,6 @@ module pixel_table #(
   assign wr_data_o = wr_data_q;
   assign fresh_none_o = !any_free;
   assign held_o = |held_q;
-  assign quiet_o = !op_valid_q && !wr_valid_q && !drain_any;
+  assign quiet_o = !a_valid_q && !b_valid_q && !d_valid_q && !wr_valid_q && !drain_any;
 
 endmodule

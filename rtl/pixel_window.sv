@@ -6,6 +6,9 @@ module pixel_window #(
 ) (
   input  logic [SLOTS-1:0][LABEL_BITS-1:0] slot_label_i,
   input  logic [SLOTS-1:0][SLOTS-1:0]      same_i,
+  input  logic [SLOTS-1:0][SLOTS-1:0]      local_i,
+  input  logic [WINDOW-1:0][WINDOW-1:0]    in_run_i,
+  input  logic [SLOTS-1:0][WINDOW-1:0]     touched_i,
   input  logic [WINDOW+1:0]                above_i,
   input  logic [1:0]                       left_i,
   input  logic                             below_i,
@@ -37,64 +40,29 @@ module pixel_window #(
   // Slot 0 is the above-left pixel, slots 1 to PAIRS the column pairs of the
   // row above the window, then the first column right of the window, the
   // left neighbours in rows 2p and 2p+1, and the left neighbour in row 2p+2.
-  localparam int SLOT_RIGHT = PAIRS + 1;
   localparam int SLOT_LEFT = PAIRS + 2;
-  localparam int SLOT_BELOW = PAIRS + 3;
   localparam int SLOT_LAST = PAIRS;
   localparam int STEPS = (120 + WINDOW - 1) / WINDOW;
   localparam int EDGE_COLUMN = 119 - (STEPS - 1) * WINDOW;
   localparam int ROUNDS = $clog2(SLOTS);
 
-  function automatic int slot_of_above(input int position);
-    if (position == 0) begin
-      return 0;
-    end else if (position > WINDOW) begin
-      return SLOT_RIGHT;
-    end
-    return 1 + (position - 1) / 2;
-  endfunction
-
-  // runs of occupied columns
+  // runs of occupied columns and the slots they touch
   logic [WINDOW-1:0]             occupied;
   logic [WINDOW-1:0]             run_start;
   logic [WINDOW-1:0][WINDOW-1:0] in_run;
+  logic [SLOTS-1:0][WINDOW-1:0]  touched;
+  logic [SLOTS-1:0]              valid;
 
   assign occupied = hit0_i | hit1_i;
+  assign in_run = in_run_i;
+  assign touched = touched_i;
 
   always_comb begin
     for (int column = 0; column < WINDOW; column++) begin
-      run_start[column] = occupied[column] && (column == 0 || !occupied[column-1]);
+      run_start[column] = in_run[column][column];
     end
-    for (int first = 0; first < WINDOW; first++) begin
-      in_run[first] = '0;
-      in_run[first][first] = run_start[first];
-      for (int column = first + 1; column < WINDOW; column++) begin
-        in_run[first][column] = in_run[first][column-1] && occupied[column];
-      end
-    end
-  end
-
-  // slots touched by each run
-  logic [SLOTS-1:0][WINDOW-1:0] touch;
-  logic [SLOTS-1:0][WINDOW-1:0] touched;
-  logic [SLOTS-1:0]             valid;
-
-  always_comb begin
-    touch = '0;
-    for (int column = 0; column < WINDOW; column++) begin
-      for (int position = column; position <= column + 2; position++) begin
-        if (hit0_i[column] && above_i[position]) begin
-          touch[slot_of_above(position)][column] = 1'b1;
-        end
-      end
-    end
-    touch[SLOT_LEFT][0] = occupied[0] && (|left_i);
-    touch[SLOT_BELOW][0] = hit1_i[0] && below_i;
     for (int slot = 0; slot < SLOTS; slot++) begin
       valid[slot] = same_i[slot][slot];
-      for (int first = 0; first < WINDOW; first++) begin
-        touched[slot][first] = |(touch[slot] & in_run[first]);
-      end
     end
   end
 
@@ -107,7 +75,7 @@ module pixel_window #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int other = 0; other < SLOTS; other++) begin
-        joined[slot][other] = same[slot][other] || (valid[slot] && valid[other] && |(touched[slot] & touched[other]));
+        joined[slot][other] = same[slot][other] || (valid[slot] && valid[other] && local_i[slot][other]);
       end
     end
   end
@@ -193,8 +161,10 @@ module pixel_window #(
   end
 
   // labels of runs and columns
-  logic [WINDOW-1:0][SLOTS-1:0] column_class;
-
+  // A column takes the label of the first slot its run touches, before this
+  // step's merges. The kept labels are read through the map of this step,
+  // which turns it into the survivor, so no column label waits for the
+  // closure.
   always_comb begin
     for (int first = 0; first < WINDOW; first++) begin
       rep_of_run[first] = '0;
@@ -205,20 +175,19 @@ module pixel_window #(
       end
     end
     for (int column = 0; column < WINDOW; column++) begin
-      column_class[column] = '0;
+      column_label_o[column] = column_fresh[column];
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (column_touch[column][slot]) begin
-          column_class[column] = column_class[column] | reach[slot];
-        end
-      end
-      column_label_o[column] = column_fresh[column];
-      for (int other = 0; other < SLOTS; other++) begin
-        if (column_class[column][other] && lowest_of_class[other]) begin
-          column_label_o[column] = column_label_o[column] | slot_label_i[other];
+          column_label_o[column] = column_label_o[column] | slot_label_i[slot];
         end
       end
     end
-    left_class_o = column_class[WINDOW-1];
+    left_class_o = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (column_touch[WINDOW-1][slot]) begin
+        left_class_o = left_class_o | reach[slot];
+      end
+    end
   end
 
   // pixels with no hit neighbour earlier in window order

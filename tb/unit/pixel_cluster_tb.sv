@@ -10,6 +10,12 @@ module pixel_cluster_tb #(
   localparam int MAX_CLUSTERS = 4096;
   localparam int MAX_LOG = 65536;
 
+  // Loop bounds held in variables keep the simulator from unrolling the
+  // model's loops, which would make the bench slow to build.
+  int chips = CHIPS;
+  int rows = ROWS;
+  int columns = COLUMNS;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -344,18 +350,18 @@ module pixel_cluster_tb #(
     model_size = 0;
     model_head = 0;
     model_dropped = 0;
-    for (int chip = 0; chip < CHIPS; chip++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        for (int column = 0; column < COLUMNS; column++) begin
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int row = 0; row < rows; row++) begin
+        for (int column = 0; column < columns; column++) begin
           model_label[chip][row][column] = -1;
         end
       end
     end
-    for (int chip = 0; chip < CHIPS; chip++) begin
+    for (int chip = 0; chip < chips; chip++) begin
       for (int pair = 0; pair < 8; pair++) begin
         int stamp;
         stamp = chip * 8 + pair;
-        for (int column = 0; column < COLUMNS; column++) begin
+        for (int column = 0; column < columns; column++) begin
           for (int row = 2 * pair; row <= 2 * pair + 1; row++) begin
             int roots [8];
             int root_count;
@@ -488,14 +494,14 @@ module pixel_cluster_tb #(
     logic [31:0] model_records [$];
     int          components;
     components = 0;
-    for (int row = 0; row < ROWS; row++) begin
-      for (int across = 0; across < CHIPS * COLUMNS; across++) begin
+    for (int row = 0; row < rows; row++) begin
+      for (int across = 0; across < chips * columns; across++) begin
         fill_component[row][across] = -1;
       end
     end
-    for (int chip = 0; chip < CHIPS; chip++) begin
+    for (int chip = 0; chip < chips; chip++) begin
       for (int pair = 0; pair < 8; pair++) begin
-        for (int column = 0; column < COLUMNS; column++) begin
+        for (int column = 0; column < columns; column++) begin
           for (int row = 2 * pair; row <= 2 * pair + 1; row++) begin
             int across;
             int depth;
@@ -548,9 +554,9 @@ module pixel_cluster_tb #(
 
   // maps
   task automatic random_map(input int index, input int percent);
-    for (int chip = 0; chip < CHIPS; chip++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        for (int column = 0; column < COLUMNS; column++) begin
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int row = 0; row < rows; row++) begin
+        for (int column = 0; column < columns; column++) begin
           event_map[index][chip][row][column] = ($urandom % 1000) < 10 * percent;
         end
       end
@@ -558,8 +564,8 @@ module pixel_cluster_tb #(
   endtask
 
   task automatic full_map(input int index);
-    for (int chip = 0; chip < CHIPS; chip++) begin
-      for (int row = 0; row < ROWS; row++) begin
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int row = 0; row < rows; row++) begin
         event_map[index][chip][row] = '1;
       end
     end
@@ -572,7 +578,7 @@ module pixel_cluster_tb #(
     int up;
     up = variant % 2;
     for (int chip = 0; chip < CHIPS - 1; chip++) begin
-      for (int row = variant / 2 % 4; row < ROWS; row += 4) begin
+      for (int row = variant / 2 % 4; row < rows; row += 4) begin
         if (up == 1) begin
           set_pixel(index, chip, row, 119);
           set_pixel(index, chip + 1, row - 1, 0);
@@ -582,7 +588,7 @@ module pixel_cluster_tb #(
         end
       end
     end
-    for (int chip = 0; chip < CHIPS; chip++) begin
+    for (int chip = 0; chip < chips; chip++) begin
       for (int pair = 0; pair < 7; pair++) begin
         int column;
         column = 10 + 12 * ((pair + variant) % 8) + 3 * (variant % 3);
@@ -606,10 +612,10 @@ module pixel_cluster_tb #(
     for (int row = 0; row <= 8; row++) begin
       set_pixel(index, 2, row, 100);
     end
-    for (int column = 101; column < COLUMNS; column++) begin
+    for (int column = 101; column < columns; column++) begin
       set_pixel(index, 2, 0, column);
     end
-    for (int column = 104; column < COLUMNS; column++) begin
+    for (int column = 104; column < columns; column++) begin
       set_pixel(index, 2, 4, column);
     end
     for (int row = 5; row <= 8; row++) begin
@@ -627,7 +633,7 @@ module pixel_cluster_tb #(
     for (int column = 40; column <= 70; column++) begin
       set_pixel(index, 5, 6, column);
     end
-    for (int row = 0; row < ROWS; row++) begin
+    for (int row = 0; row < rows; row++) begin
       set_pixel(index, 6, row, 119);
     end
     set_pixel(index, 7, 15, 0);
@@ -637,9 +643,9 @@ module pixel_cluster_tb #(
 
   // vertical lines on every other column, 60 clusters open through a chip
   task automatic stripe_map(input int index, input int offset);
-    for (int chip = 0; chip < CHIPS; chip++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        for (int column = offset; column < COLUMNS; column += 2) begin
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int row = 0; row < rows; row++) begin
+        for (int column = offset; column < columns; column += 2) begin
           set_pixel(index, chip, row, column);
         end
       end
@@ -650,9 +656,9 @@ module pixel_cluster_tb #(
   // clusters of the row above close while 60 new ones open, more than there
   // are labels, so finished records must leave before their row pair ends.
   task automatic zebra_map(input int index);
-    for (int chip = 0; chip < CHIPS; chip++) begin
-      for (int row = 1; row < ROWS; row += 2) begin
-        for (int column = 0; column < COLUMNS; column += 2) begin
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int row = 1; row < rows; row += 2) begin
+        for (int column = 0; column < columns; column += 2) begin
           set_pixel(index, chip, row, column);
         end
       end
@@ -661,9 +667,9 @@ module pixel_cluster_tb #(
 
   // isolated pixels on even rows and columns, one record each
   task automatic dot_map(input int index);
-    for (int chip = 0; chip < CHIPS; chip++) begin
-      for (int row = 0; row < ROWS; row += 2) begin
-        for (int column = 0; column < COLUMNS; column += 2) begin
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int row = 0; row < rows; row += 2) begin
+        for (int column = 0; column < columns; column += 2) begin
           set_pixel(index, chip, row, column);
         end
       end
@@ -690,13 +696,13 @@ module pixel_cluster_tb #(
   // the same comb with its bar on column 119, which keeps each band open
   // through the next chip, so the bank fills
   task automatic open_comb_map(input int index);
-    for (int chip = 0; chip < CHIPS; chip++) begin
+    for (int chip = 0; chip < chips; chip++) begin
       for (int pair = 0; pair < 8; pair += 2) begin
-        for (int column = 0; column < COLUMNS; column += 2) begin
+        for (int column = 0; column < columns; column += 2) begin
           set_pixel(index, chip, 2 * pair, column);
           set_pixel(index, chip, 2 * pair + 1, column);
         end
-        for (int column = 0; column < COLUMNS; column++) begin
+        for (int column = 0; column < columns; column++) begin
           set_pixel(index, chip, 2 * pair + 2, column);
         end
       end
@@ -706,10 +712,10 @@ module pixel_cluster_tb #(
   // A line along row 0 of every chip holds the oldest entry open while
   // isolated pixels fill the bank.
   task automatic bank_full_map(input int index);
-    for (int chip = 0; chip < CHIPS; chip++) begin
+    for (int chip = 0; chip < chips; chip++) begin
       event_map[index][chip][0] = '1;
-      for (int row = 2; row < ROWS; row += 2) begin
-        for (int column = 0; column < COLUMNS; column += 2) begin
+      for (int row = 2; row < rows; row += 2) begin
+        for (int column = 0; column < columns; column += 2) begin
           set_pixel(index, chip, row, column);
         end
       end
