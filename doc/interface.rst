@@ -153,6 +153,14 @@ count counts every refused start, including clusters absorbed later. The
 records of an event therefore do not depend on how full the output buffer
 is.
 
+Two cases near a full bank are handled differently from the rule above, and
+the reference model does not follow them yet. An entry emptied by a merge in
+the same window step as a start counts as closed only after that step's
+starts have reserved. And when every cluster label is held by closed records
+waiting for the end of their row pair, those records are written early to free
+labels. Both can change which cluster is dropped, and only when all 512
+entries are in use.
+
 Strip records go to the 512-entry strip bank, which cannot be filled by one
 event (at most 480 runs). The strip clusterizer waits while earlier events
 fill the bank.

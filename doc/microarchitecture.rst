@@ -139,6 +139,9 @@ may end before all its entries are written. ``clear_i`` empties the ring,
 flags and directory in one cycle.
 
 The strip clusterizer reserves and writes an entry in the same cycle. The
+pixel clusterizer reserves up to ceil(W/2) entries in a window step, at most
+one start in each column pair, and when fewer entries than that are free it
+takes a cycle of its own for the decision. The
 pixel clusterizer reserves when it starts a cluster and writes the record
 or an empty word when the cluster closes or is merged away.
 
