@@ -16,6 +16,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `window_width`_, W = 8        placement          -1.886    -4,026.9   -0.685                                        68,100
 `mutants_first`_              bench, mutants
 `scan_stitch`_                scan chains        -2.327    -4,358.9   -0.678                  2,003.40 um           68,100
+`pixel_pipeline`_             scan chains        -1.912    -36.7      -0.668                  2,029.86 um, 58.45%   72,409
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -25,3 +26,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _window_width: window_width.rst
 .. _mutants_first: mutants_first.rst
 .. _scan_stitch: scan_stitch.rst
+.. _pixel_pipeline: pixel_pipeline.rst
