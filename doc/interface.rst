@@ -236,22 +236,22 @@ Writes to read-only registers and accesses to unlisted addresses are ignored,
 and such reads return zero. After ``rst_ni`` the slave ignores ``spi_sclk_i``
 until it has seen ``spi_cs_ni`` high.
 
-======= ================= ==== ======= =====================================
-Address Register          Type Reset   Content
-======= ================= ==== ======= =====================================
-0x00    ``ID``            R    0xC1C0  identification
-0x01    ``SCRATCH``       RW   0x0000  free for the host
-0x02    ``STATUS``        R    0x0000  bit 0 trigger_error, bit 1 event_lost
-                                       (both sticky), bit 2 bist_busy,
-                                       bit 3 bist_done, bit 4 bist_fail
-0x03    ``TRIGGER_COUNT`` R    0x0000  triggers accepted, wraps
-0x04    ``OVERFLOW_COUNT`` R   0x0000  events sent as overflow
-0x05    ``TRUNC_COUNT``   R    0x0000  events sent truncated
-0x06    ``DROPPED_COUNT`` R    0x0000  pixel clusters dropped
-0x07    ``ERROR_COUNT``   R    0x0000  triggers refused
-0x08    ``LOST_COUNT``    R    0x0000  events lost with the queue full
-0x10-17 ``FE_DELAY0-7``   RW   0x0008  d(c), bits 7:0
-======= ================= ==== ======= =====================================
+======= ================== ==== ======= =====================================
+Address Register           Type Reset   Content
+======= ================== ==== ======= =====================================
+0x00    ``ID``             R    0xC1C0  identification
+0x01    ``SCRATCH``        RW   0x0000  free for the host
+0x02    ``STATUS``         R    0x0000  bit 0 trigger_error, bit 1 event_lost
+                                        (both sticky), bit 2 bist_busy,
+                                        bit 3 bist_done, bit 4 bist_fail
+0x03    ``TRIGGER_COUNT``  R    0x0000  triggers accepted, wraps
+0x04    ``OVERFLOW_COUNT`` R    0x0000  events sent as overflow
+0x05    ``TRUNC_COUNT``    R    0x0000  events sent truncated
+0x06    ``DROPPED_COUNT``  R    0x0000  pixel clusters dropped
+0x07    ``ERROR_COUNT``    R    0x0000  triggers refused
+0x08    ``LOST_COUNT``     R    0x0000  events lost with the queue full
+0x10-17 ``FE_DELAY0-7``    RW   0x0008  d(c), bits 7:0
+======= ================== ==== ======= =====================================
 
 Counters 0x04 to 0x08 saturate at 0xFFFF. A write and a count in the same
 cycle never meet, because every writable register is written only by SPI.

@@ -12,18 +12,18 @@ cycle, and the label table's read, modify and write is pipelined with
 forwarding. Every bench run and the clusterizer's unit bench at W = 8 to 16
 pass.
 
-================ ======================== ========================
-Figure (W = 8)   commit 5f95b10           commit 502dd69 (CI run)
-================ ======================== ========================
-cells            68,100                   72,409
-logic cells      62,279                   62,491
-func WNS placed  -1.886 ns                -1.579 ns
-func TNS placed  -4,026.9 ns              -23.7 ns
-func WNS stitched -2.327 ns               -1.912 ns
-scan chains      8 x 1,336 to 1,337, 21   8 x 1,367, 19 latches
-                 latches
-mutants          24 of 30, 13 of 20       24 of 30, 12 of 20
-================ ======================== ========================
+================= ======================== ========================
+Figure (W = 8)    commit 5f95b10           commit 502dd69 (CI run)
+================= ======================== ========================
+cells             68,100                   72,409
+logic cells       62,279                   62,491
+func WNS placed   -1.886 ns                -1.579 ns
+func TNS placed   -4,026.9 ns              -23.7 ns
+func WNS stitched -2.327 ns                -1.912 ns
+scan chains       8 x 1,336 to 1,337, 21   8 x 1,367, 19 latches
+                  latches
+mutants           24 of 30, 13 of 20       24 of 30, 12 of 20
+================= ======================== ========================
 
 The remaining placed misses are the framer's falling-edge output registers
 to ``dout_o`` (-1.58 ns, where the forwarded clock has no tree yet and the
