@@ -1,5 +1,14 @@
-include = "signoff/cic.limits.toml"
+include = ["signoff/cic.limits.toml", "signoff/logic.toml", "signoff/coverage.toml"]
 design = "design.json"
+
+# routed chip, or an earlier stage with -D layout=build/stitch/cic_chip
+[vars]
+layout = "build/final/cic_chip"
+
+[files]
+synth = "build/synth/cic_chip.v"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # pad cells
 [[corner]]

@@ -1,0 +1,1 @@
+# crossings, structure and equivalence settings
