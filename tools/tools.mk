@@ -27,15 +27,17 @@ define run_layout
 	  flow/$(or $(2),$(1)).tcl > /dev/null 2>&1 || { tail -25 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
 endef
 
-# timing of stage $(1) in every mode, one session a mode
+# timing of stage $(1) in every mode and corner, one session each, with the
+# parasitics named by $(2): placement, global_routing or extraction
 define run_timing
 	@rm -f $(BUILD_DIR)/$(1)/*.timing.rpt
-	@for mode in $(MODES); do \
-	  echo "timing $(1) $$mode: $(BUILD_DIR)/$(1)/$$mode.timing.log"; \
-	  STAGE=$(1) MODE=$$mode laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD_DIR)/$(1)/$$mode.timing.log \
-	    flow/timing.tcl > /dev/null 2>&1 || { tail -25 $(BUILD_DIR)/$(1)/$$mode.timing.log; exit 1; }; \
-	done
-	@cat $(foreach mode,$(MODES),$(BUILD_DIR)/$(1)/$(mode).timing.rpt)
+	@for corner in $(TIMING_CORNERS); do for mode in $(MODES); do \
+	  echo "timing $(1) $$mode $$corner: $(BUILD_DIR)/$(1)/$$mode.$$corner.timing.log"; \
+	  STAGE=$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) \
+	    laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD_DIR)/$(1)/$$mode.$$corner.timing.log \
+	    flow/timing.tcl > /dev/null 2>&1 || { tail -25 $(BUILD_DIR)/$(1)/$$mode.$$corner.timing.log; exit 1; }; \
+	done; done
+	@cat $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(MODES),$(BUILD_DIR)/$(1)/$(mode).$(corner).timing.rpt))
 endef
 
 # The checker refuses paths through links and inputs in its own folder, so it
