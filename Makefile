@@ -16,6 +16,10 @@ PLACE_NETLIST = $(BUILD_DIR)/place/$(TOP).v
 STITCH_DB = $(BUILD_DIR)/stitch/$(TOP).odb
 STITCH_DEF = $(BUILD_DIR)/stitch/$(TOP).def
 STITCH_NETLIST = $(BUILD_DIR)/stitch/$(TOP).v
+CTS_DB = $(BUILD_DIR)/cts/$(TOP).odb
+ROUTE_DB = $(BUILD_DIR)/route/$(TOP).odb
+FINAL_DIR = $(BUILD_DIR)/final
+FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 MODE_SDCS = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
@@ -26,7 +30,7 @@ include tools/reset_xcheck.mk
 include tools/scan_shift.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan power place stitch check-floorplan scan-shift equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci synth floorplan scan power place stitch cts route final check-floorplan scan-shift equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -82,7 +86,7 @@ $(BUILD_DIR)/place/inputs.sha: $(POWER_DB) FORCE
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha
 	$(call run_layout,place)
-	$(call run_timing,place)
+	$(call run_timing,place,placement)
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
 
@@ -91,15 +95,45 @@ $(BUILD_DIR)/stitch/inputs.sha: $(PLACE_DB) FORCE
 
 $(STITCH_DB): $(BUILD_DIR)/stitch/inputs.sha
 	$(call run_layout,stitch,scan_stitch)
-	$(call run_timing,stitch)
+	$(call run_timing,stitch,placement)
 
 $(STITCH_DEF) $(STITCH_NETLIST): $(STITCH_DB)
+
+# clock trees, routing, and the final views
+$(BUILD_DIR)/cts/inputs.sha: $(STITCH_DB) FORCE
+	$(call stamp,$(STITCH_DB) flow/cts.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS))
+
+$(CTS_DB): $(BUILD_DIR)/cts/inputs.sha
+	$(call run_layout,cts)
+	$(call run_timing,cts,placement)
+
+$(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS))
+
+$(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
+	$(call run_layout,route)
+	$(call run_timing,route,extraction)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/final.tcl $(LAYOUT_SCRIPTS))
+
+# the seal ring follows the die outline of the routed DEF
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha
+	@mkdir -p $(FINAL_DIR)
+	@awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f\n", ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
+	  $(BUILD_DIR)/route/$(TOP).def > $(FINAL_DIR)/die.args
+	PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) $$(cat $(FINAL_DIR)/die.args) \
+	  -rd output=$(abspath $(FINAL_DIR))/seal.gds > $(FINAL_DIR)/seal.log 2>&1 || { tail -20 $(FINAL_DIR)/seal.log; exit 1; }
+	$(call run_layout,final)
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 power: $(POWER_DB)
 place: $(PLACE_DB)
 stitch: $(STITCH_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_GDS)
 
 # checks
 # four-state run of the chip from unknown registers through both resets
@@ -135,4 +169,4 @@ picture: $(PLACE_DEF)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/power \
-	  $(BUILD_DIR)/place $(BUILD_DIR)/stitch $(EQUIVALENCE_DIR) $(BUILD_DIR)/signoff/early
+	  $(BUILD_DIR)/place $(BUILD_DIR)/stitch $(BUILD_DIR)/cts $(BUILD_DIR)/route $(FINAL_DIR) $(EQUIVALENCE_DIR) $(BUILD_DIR)/signoff/early

@@ -21,9 +21,16 @@ export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                    $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# hold is judged at the fast corner
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                   $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
 # constraints, one file a mode; func is the one that synthesis and repair work to
 export SDC_DIR = constraints
 export MODES = func bist scan_shift scan_capture
+export TIMING_CORNERS = slow fast
 export SDC_HELPER_DIR = /opt/signoff
 
 # synthesis
@@ -81,3 +88,24 @@ export PLACE_SEED = 1
 # repair at placement may add up to six points to the 56% of the floorplan
 export PLACE_UTILIZATION_MAX = 0.62
 export DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# clock tree and timing repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.15
+export HOLD_MARGIN = 0.05
+
+# routing
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# final views
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                  $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                  $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                  $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+                  $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export KLAYOUT_PATH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+export SEAL_RING_SCRIPT = $(KLAYOUT_PATH)/tech/scripts/sealring.py

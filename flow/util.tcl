@@ -4,19 +4,37 @@ proc read_libraries {} {
   }
 }
 
+# Every mode at both corners, so that repair sees setup at the slow corner and
+# hold at both. Forwarded clocks are judged later with one corner loaded.
+proc read_corner_libraries {} {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc define_scenes {} {
+  foreach mode $::env(MODES) {
+    read_constraints $mode -mode $mode
+  }
+  foreach mode $::env(MODES) {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+  }
+}
+
 proc stage_dir {stage} {
   return [file join $::env(BUILD_DIR) $stage]
 }
 
 # A constraint that matches nothing only warns while the file is read, so the
 # warnings are collected and turned into an error.
-proc read_constraints {mode} {
+proc read_constraints {mode args} {
   set sdc [file join $::env(SDC_DIR) $mode.sdc]
   if {![file exists $sdc]} {
     error "constraints of mode $mode missing: $sdc"
   }
   utl::teeStringBegin
-  set failed [catch {read_sdc $sdc} message]
+  set failed [catch {read_sdc {*}$args $sdc} message]
   set output [utl::teeStringEnd]
   if {$failed} {
     error "constraints of mode $mode: $message"
