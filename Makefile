@@ -24,9 +24,10 @@ LAYOUT_SCRIPTS = flow/util.tcl flow/config.mk flow/pad_list.tsv tools/tools.mk
 include tools/tools.mk
 include tools/reset_xcheck.mk
 include tools/scan_shift.mk
+include tools/bist_sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan power place stitch check-floorplan scan-shift equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci synth floorplan scan power place stitch check-floorplan scan-shift bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -116,6 +117,19 @@ SCAN_SHIFT_REPORT = $(BUILD_DIR)/stitch/stitch.rpt
 
 scan-shift: $(SCAN_SHIFT_NETLIST)
 	$(call run_scan_shift,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_REPORT))
+
+# memory BIST through the TAP, on the routed netlist unless told otherwise
+FINAL_NETLIST = $(BUILD_DIR)/final/$(TOP).v
+BIST_SIM_NETLIST = $(FINAL_NETLIST)
+
+bist-sim: $(BIST_SIM_NETLIST)
+	$(call run_bist_sim,$(BIST_SIM_NETLIST))
+
+# Scan shift and BIST on the routed netlist. Routing does not restitch, so the stitch report
+# still gives its chains.
+netlist-sims:
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
