@@ -20,6 +20,7 @@ CTS_DB = $(BUILD_DIR)/cts/$(TOP).odb
 ROUTE_DB = $(BUILD_DIR)/route/$(TOP).odb
 FINAL_DIR = $(BUILD_DIR)/final
 FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
+FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 MODE_SDCS = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
@@ -28,9 +29,10 @@ LAYOUT_SCRIPTS = flow/util.tcl flow/config.mk flow/pad_list.tsv tools/tools.mk
 include tools/tools.mk
 include tools/reset_xcheck.mk
 include tools/scan_shift.mk
+include tools/bist_sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan power place stitch cts route final check-floorplan scan-shift equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci synth floorplan scan power place stitch cts route final check-floorplan scan-shift bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -126,6 +128,8 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	  -rd output=$(abspath $(FINAL_DIR))/seal.gds > $(FINAL_DIR)/seal.log 2>&1 || { tail -20 $(FINAL_DIR)/seal.log; exit 1; }
 	$(call run_layout,final)
 
+$(FINAL_NETLIST): $(FINAL_GDS)
+
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 power: $(POWER_DB)
@@ -150,6 +154,18 @@ SCAN_SHIFT_REPORT = $(BUILD_DIR)/stitch/stitch.rpt
 
 scan-shift: $(SCAN_SHIFT_NETLIST)
 	$(call run_scan_shift,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_REPORT))
+
+# memory BIST through the TAP, on the routed netlist unless told otherwise
+BIST_SIM_NETLIST = $(FINAL_NETLIST)
+
+bist-sim: $(BIST_SIM_NETLIST)
+	$(call run_bist_sim,$(BIST_SIM_NETLIST))
+
+# Scan shift and BIST on the routed netlist. Routing does not restitch, so the stitch report
+# still gives its chains.
+netlist-sims:
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
