@@ -7,6 +7,5 @@ write_def $out/$::env(TOP).def
 write_verilog -remove_cells [concat $::env(IO_CORNER) $::env(IO_FILLERS) $::env(IO_BONDPAD) $::env(FILL_CELLS)] \
   $out/$::env(TOP).v
 
-# layout with seal ring and metal fill
-write_gds -tech $::env(PLATFORM_DIR)/sg13g2.lyt -cells $::env(CELL_GDS) -seal $out/seal.gds \
-  -fill_config $::env(PLATFORM_DIR)/fill.json $out/$::env(TOP).gds
+# layout with seal ring, before fill
+write_gds -tech $::env(PLATFORM_DIR)/sg13g2.lyt -cells $::env(CELL_GDS) -seal $out/seal.gds $out/$::env(TOP).gds
