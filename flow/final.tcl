@@ -8,4 +8,6 @@ write_verilog -remove_cells [concat $::env(IO_CORNER) $::env(IO_FILLERS) $::env(
   $out/$::env(TOP).v
 
 # layout with seal ring, before fill
-write_gds -tech $::env(PLATFORM_DIR)/sg13g2.lyt -cells $::env(CELL_GDS) -seal $out/seal.gds $out/$::env(TOP).gds
+# The SRAM layouts reference bit-cell edge and tap cells that hold no shapes of their own.
+write_gds -tech $::env(PLATFORM_DIR)/sg13g2.lyt -cells $::env(CELL_GDS) -allow_empty $::env(GDS_ALLOW_EMPTY) \
+  -seal $out/seal.gds $out/$::env(TOP).gds
