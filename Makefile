@@ -117,7 +117,7 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(call run_timing,route,extraction)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/final.tcl $(LAYOUT_SCRIPTS))
+	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl $(LAYOUT_SCRIPTS))
 
 # the seal ring follows the die outline of the routed DEF
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
@@ -127,6 +127,8 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) $$(cat $(FINAL_DIR)/die.args) \
 	  -rd output=$(abspath $(FINAL_DIR))/seal.gds > $(FINAL_DIR)/seal.log 2>&1 || { tail -20 $(FINAL_DIR)/seal.log; exit 1; }
 	$(call run_layout,final)
+	EXPORT_DEF=$(FINAL_DIR)/$(TOP).def EXPORT_DB=$(FINAL_DIR)/$(TOP).odb \
+	  openroad -no_init -exit flow/export.tcl > $(FINAL_DIR)/export.log 2>&1 || { tail -20 $(FINAL_DIR)/export.log; exit 1; }
 
 $(FINAL_NETLIST): $(FINAL_GDS)
 

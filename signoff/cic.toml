@@ -7,7 +7,7 @@ layout = "build/final/cic_chip"
 
 [files]
 synth = "build/synth/cic_chip.v"
-def = "$layout.def"
+odb = "$layout.odb"
 gds = "$layout.gds"
 
 # pad cells
