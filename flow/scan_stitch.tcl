@@ -366,7 +366,7 @@ dict for {chain order} $chains {
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master ${name}_tie]
       set reset_net [odb::dbNet_create $block ${name}_reset]
-      set latch_net [odb::dbNet_create $block $name]
+      set latch_net [odb::dbNet_create $block ${name}_q]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [$gate getNet]
       [$latch findITerm RESET_B] connect $reset_net
