@@ -107,5 +107,10 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                   $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
                   $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
                   $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_.*
 export KLAYOUT_PATH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 export SEAL_RING_SCRIPT = $(KLAYOUT_PATH)/tech/scripts/sealring.py
+export MACRO_CLOCK_LEAD = 0.6
+export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+export MACRO_CLOCK_BUFFER_DELAY = 0.15
+export MACRO_CLOCK_TOLERANCE = 0.1

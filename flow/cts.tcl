@@ -16,6 +16,116 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Each macro gets a buffer of its own near its clock pins, fed from the tree
+# at the level that arrives MACRO_CLOCK_LEAD before the registers. The early
+# edge covers the macros' input hold without delay cells and gives the read
+# data the same time back.
+# the first net up the tree with the polarity of $net, an arrival at its
+# driver before $target less a buffer, and room for one more load
+proc early_clock_net {net target} {
+  set inversions 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+    set early [expr {[get_property $driver_pin arrival_max_rise] + $::env(MACRO_CLOCK_BUFFER_DELAY) <= $target}]
+    if {$early && $inversions % 2 == 0 && [llength [$net getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+      break
+    }
+    set master [[$driver_inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      break
+    }
+    if {$kind eq "inv"} {
+      incr inversions
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  if {$inversions % 2} {
+    error "no early clock net of the same polarity as [$net getName]"
+  }
+  return $net
+}
+
+set block [ord::get_db_block]
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set target [expr {$median - $::env(MACRO_CLOCK_LEAD)}]
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set report [open $out/macro_clocks.rpt w]
+puts $report [format "register clock median %.3f ns, macro target %.3f ns" $median $target]
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set inst [$block findInst [get_full_name $macro]]
+  set clock_iterms {}
+  foreach name {A_CLK A_BIST_CLK} {
+    lappend clock_iterms [$inst findITerm $name]
+  }
+
+  set net [early_clock_net [[lindex $clock_iterms 0] getNet] $target]
+
+  set old_nets [lsort -unique [lmap iterm $clock_iterms {$iterm getNet}]]
+  set buffer [odb::dbInst_create $block $buffer_master [$inst getName]_clock_buffer]
+  set macro_net [odb::dbNet_create $block [$inst getName]_clock]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $macro_net
+  foreach iterm $clock_iterms {
+    $iterm disconnect
+    $iterm connect $macro_net
+  }
+
+  # leaf buffers left without loads go
+  foreach old_net $old_nets {
+    while {[llength [$old_net getITerms]] == 1 && [$old_net getFirstOutput] ne "NULL"} {
+      set idle [[$old_net getFirstOutput] getInst]
+      set upstream [[$idle findITerm A] getNet]
+      odb::dbInst_destroy $idle
+      odb::dbNet_destroy $old_net
+      set old_net $upstream
+    }
+  }
+
+  # just outside the macro edge that holds the clock pin
+  set pin_box [[lindex $clock_iterms 0] getBBox]
+  set macro_box [$inst getBBox]
+  set x [$pin_box xMin]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$macro_box yMin] - 20000}]
+  } else {
+    set y [expr {[$macro_box yMax] + 10000}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%s fed from %s" [$inst getName] [$net getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# a buffer far from its feed arrives late, so it moves up the tree by its lateness
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set late [expr {[get_property [get_pins [get_full_name $macro]/A_CLK] arrival_max_rise] - $target}]
+  if {$late > $::env(MACRO_CLOCK_TOLERANCE)} {
+    set input [[$block findInst [get_full_name $macro]_clock_buffer] findITerm A]
+    set net [early_clock_net [$input getNet] [expr {$target - $late}]]
+    $input disconnect
+    $input connect $net
+    puts $report [format "%s late by %.3f ns, fed from %s" [get_full_name $macro] $late [$net getName]]
+  }
+}
+estimate_parasitics -placement
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set pin [get_pins [get_full_name $macro]/A_CLK]
+  puts $report [format "%s clock arrival %.3f ns" [get_full_name $macro] [get_property $pin arrival_max_rise]]
+}
+close $report
 report_clock_skew > $out/skew.rpt
 
 # setup at the slow corner, hold at both
