@@ -9,3 +9,5 @@ set_case_analysis 0 $bist_enable
 source constraints/clocks_func.sdc
 source constraints/common_io.sdc
 source constraints/io_func.sdc
+
+source constraints/scan_paths.sdc
