@@ -32,7 +32,7 @@ include tools/scan_shift.mk
 include tools/bist_sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan scan power place stitch cts route final check-floorplan scan-shift bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan scan-shift bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -130,7 +130,7 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	EXPORT_DEF=$(FINAL_DIR)/$(TOP).def EXPORT_DB=$(FINAL_DIR)/$(TOP).odb \
 	  openroad -no_init -exit flow/export.tcl > $(FINAL_DIR)/export.log 2>&1 || { tail -20 $(FINAL_DIR)/export.log; exit 1; }
 
-$(FINAL_NETLIST): $(FINAL_GDS)
+$(FINAL_NETLIST) $(FINAL_DIR)/$(TOP).def: $(FINAL_GDS)
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -180,10 +180,21 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha
 early: $(STITCH_DEF)
 	signoff run signoff/cic.toml -j $(THREADS) --early $(STITCH_DEF) --out $(BUILD_DIR)/signoff/early
 
-# layout picture of the placed design, kept small for the run records
-picture: $(PLACE_DEF)
-	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(abspath $(BUILD_DIR))/place/$(TOP).png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/place/picture.log; exit 1; }
+# layout picture of a stage's DEF, kept small for the run records
+PICTURE_STAGE ?= final
+PICTURE_DEF = $(BUILD_DIR)/$(PICTURE_STAGE)/$(TOP).def
+
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(BUILD_DIR))/$(PICTURE_STAGE)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/$(PICTURE_STAGE)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/$(PICTURE_STAGE)/picture.log; exit 1; }
+
+# Every stage to the GDS, the whole sign-off, and the project's own checks of the
+# routed chip. The checks run even when sign-off fails, so that one run lists
+# every miss.
+signoff: $(FINAL_GDS)
+	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/cic; status=$$?; \
+	  $(MAKE) netlist-sims; sims=$$?; \
+	  test $$status -eq 0 -a $$sims -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/power \
