@@ -9,7 +9,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_signoff_aim
 
 # clock trees
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
