@@ -1,12 +1,9 @@
-# The scan data inputs and the lockup latches pass data only while scan_en_i
-# is high, and these modes hold it low by case analysis. The timer still checks
-# the scan data pins of the flops, so their paths are taken out here. Before
-# scan insertion the design has neither.
-set scan_data [get_pins -quiet */SCD]
-if {[llength $scan_data]} {
-  set_false_path -to $scan_data
-}
-set lockup_data [get_pins -quiet scan_lockup_*/D]
-if {[llength $lockup_data]} {
-  set_false_path -to $lockup_data
+# Lockup latches join chain segments of different clocks, and with scan_en_i
+# held low these crossings carry nothing. They get the bound of the other
+# crossings, one core period, in place of the few nanoseconds between the
+# edges of the two clocks. Before scan stitching the design has none.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_max_delay 8.333 -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
 }

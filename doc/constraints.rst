@@ -20,8 +20,8 @@ File                 Contents
 ``io_func.sdc``      link, output and SPI ports, output-line multicycles and
                      crossings of the functional and BIST modes
 ``io_scan.sdc``      tester budgets and crossings of the scan modes
-``scan_paths.sdc``   scan data pins and lockup latches out of the functional
-                     and BIST timing
+``scan_paths.sdc``   chain crossings behind the lockup latches in the
+                     functional and BIST modes
 ==================== ==========================================================
 
 Modes
@@ -175,11 +175,11 @@ sampled pads to tck, hold cut                  whatever their own clocks do
 max delay 100 ns from tck to the all           under EXTEST other devices
 driven pads, hold cut                          capture the pads 2.5 TCK periods
                                                after the update at the earliest
-false path to every flop's       func, bist    ``scan_en_i`` is held at 0 by
-``SCD`` pin and every lockup                   case analysis, so the flops take
-latch's ``D`` pin                              ``D`` and the latches drive only
-                                               ``SCD`` pins; the scan modes
-                                               time these paths
+max delay of one core period     func, bist    the latches drive only scan data
+from the lockup latches, hold                  pins, and ``scan_en_i`` is held
+cut                                            at 0, so these crossings carry
+                                               nothing; the scan modes time
+                                               them in full
 ================================ ============= =================================
 
 The crossing bounds are one period of the capturing clock: 8.333 ns into the
