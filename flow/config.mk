@@ -113,4 +113,4 @@ export SEAL_RING_SCRIPT = $(KLAYOUT_PATH)/tech/scripts/sealring.py
 export MACRO_CLOCK_LEAD = 0.6
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
-export MACRO_CLOCK_TOLERANCE = 0.1
+export CLOCK_TAP_TOLERANCE = 0.1

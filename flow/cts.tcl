@@ -59,7 +59,7 @@ set arrivals [lsort -real $arrivals]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set target [expr {$median - $::env(MACRO_CLOCK_LEAD)}]
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set report [open $out/macro_clocks.rpt w]
+set report [open $out/clock_taps.rpt w]
 puts $report [format "register clock median %.3f ns, macro target %.3f ns" $median $target]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set inst [$block findInst [get_full_name $macro]]
@@ -111,7 +111,7 @@ estimate_parasitics -placement
 # a buffer far from its feed arrives late, so it moves up the tree by its lateness
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set late [expr {[get_property [get_pins [get_full_name $macro]/A_CLK] arrival_max_rise] - $target}]
-  if {$late > $::env(MACRO_CLOCK_TOLERANCE)} {
+  if {$late > $::env(CLOCK_TAP_TOLERANCE)} {
     set input [[$block findInst [get_full_name $macro]_clock_buffer] findITerm A]
     set net [early_clock_net [$input getNet] [expr {$target - $late}]]
     $input disconnect
@@ -124,6 +124,76 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set pin [get_pins [get_full_name $macro]/A_CLK]
   puts $report [format "%s clock arrival %.3f ns" [get_full_name $macro] [get_property $pin arrival_max_rise]]
 }
+
+# The clock pad passes a falling edge about 1 ns later than a rising one, so
+# the registers behind the core clock's own inverters come late. Each such
+# inverter is fed from earlier in the tree by that lateness, measured as the
+# capture clock delay of paths into a sample of registers.
+proc capture_latency {registers} {
+  set latencies {}
+  foreach register $registers {
+    set data [get_pins -quiet [get_full_name $register]/D]
+    set path [lindex [find_timing_paths -to $data -path_delay max] 0]
+    if {[llength $data] && $path ne ""} {
+      lappend latencies [expr {[$path target_clk_delay] * 1e9}]
+    }
+  }
+  set latencies [lsort -real $latencies]
+  return [lindex $latencies [expr {[llength $latencies] / 2}]]
+}
+
+# registers on the clock net, through the buffers and inverters of the tree
+proc clock_sinks {net limit} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] && [llength $sinks] < $limit} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [get_cells [$inst getName]]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [lrange $sinks 0 [expr {$limit - 1}]]
+}
+
+set sample {}
+foreach register [all_registers -edge_triggered -rise_clock core_clk] {
+  if {[incr count] % 50 == 0} {
+    lappend sample $register
+  }
+}
+set reference [capture_latency $sample]
+puts $report [format "core clock capture latency %.3f ns" $reference]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_inv_*"] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  set clock_names [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+  if {[string match clkbuf_* [get_full_name $cell]] || "core_clk" ni $clock_names} {
+    continue
+  }
+  set inverter [$block findInst [get_full_name $cell]]
+  set latency [capture_latency [clock_sinks [[$inverter getFirstOutput] getNet] 20]]
+  if {$latency eq ""} {
+    continue
+  }
+  set late [expr {$latency - $reference}]
+  if {$late > $::env(CLOCK_TAP_TOLERANCE)} {
+    set input [$inverter findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set inverter_target [expr {[get_property $driver_pin arrival_max_rise] - $late + $::env(MACRO_CLOCK_BUFFER_DELAY)}]
+    set net [early_clock_net [$input getNet] $inverter_target]
+    $input disconnect
+    $input connect $net
+    puts $report [format "%s late by %.3f ns, fed from %s" [get_full_name $cell] $late [$net getName]]
+  }
+}
+estimate_parasitics -placement
 close $report
 report_clock_skew > $out/skew.rpt
 

@@ -20,6 +20,9 @@ proc define_scenes {} {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
   }
+
+  # reports and queries without a scene of their own read the functional mode at the slow corner
+  set_scene func_slow
 }
 
 proc stage_dir {stage} {
