@@ -4,6 +4,13 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# fillers hide the cells
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible false
