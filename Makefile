@@ -180,6 +180,27 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha
 early: $(STITCH_DEF)
 	signoff run signoff/cic.toml -j $(THREADS) --early $(STITCH_DEF) --out $(BUILD_DIR)/signoff/early
 
+# layout figures that the sign-off command leaves to the project
+include tools/reports.mk
+.PHONY: check-utilization check-hold-buffers
+
+REPORT_STAGES = floorplan scan power place stitch cts route final
+UTILIZATION_STAGE = power
+HOLD_STAGE = route
+
+$(BUILD_DIR)/%/area.rpt: $(BUILD_DIR)/%/$(TOP).odb flow/area.tcl
+	$(call run_stage_report,area,$*)
+
+# every stage built so far is reported, and the one that placement starts from is judged
+UTILIZATION_STAGES = $(foreach stage,$(REPORT_STAGES),$(if $(or $(filter $(stage),$(UTILIZATION_STAGE)),$(wildcard $(BUILD_DIR)/$(stage)/$(TOP).odb)),$(stage)))
+
+check-utilization: $(foreach stage,$(UTILIZATION_STAGES),$(BUILD_DIR)/$(stage)/area.rpt)
+	python3 scripts/check_utilization.py --judge $(UTILIZATION_STAGE) --target-pct 56 --tolerance-pct 0.5 --site-um 0.48 \
+	  $(foreach stage,$(UTILIZATION_STAGES),--stage $(stage)=$(BUILD_DIR)/$(stage)/area.rpt)
+
+check-hold-buffers: $(BUILD_DIR)/$(HOLD_STAGE)/area.rpt
+	python3 scripts/check_hold_buffers.py --report $< --limit-pct 8
+
 # layout picture of a stage's DEF, kept small for the run records
 PICTURE_STAGE ?= final
 PICTURE_DEF = $(BUILD_DIR)/$(PICTURE_STAGE)/$(TOP).def
