@@ -182,14 +182,19 @@ early: $(STITCH_DEF)
 
 # layout figures that the sign-off command leaves to the project
 include tools/reports.mk
-.PHONY: check-utilization check-hold-buffers
+.PHONY: check-utilization check-hold-buffers check-clocks
 
 REPORT_STAGES = floorplan scan power place stitch cts route final
 UTILIZATION_STAGE = power
 HOLD_STAGE = route
+CLOCK_STAGE = cts
 
 $(BUILD_DIR)/%/area.rpt: $(BUILD_DIR)/%/$(TOP).odb flow/area.tcl
 	$(call run_stage_report,area,$*)
+
+$(BUILD_DIR)/%/clocks.slow.rpt $(BUILD_DIR)/%/clocks.fast.rpt: $(BUILD_DIR)/%/$(TOP).odb flow/clocks.tcl $(SDC_FILES)
+	$(call run_stage_report,clocks,$*,slow)
+	$(call run_stage_report,clocks,$*,fast)
 
 # every stage built so far is reported, and the one that placement starts from is judged
 UTILIZATION_STAGES = $(foreach stage,$(REPORT_STAGES),$(if $(or $(filter $(stage),$(UTILIZATION_STAGE)),$(wildcard $(BUILD_DIR)/$(stage)/$(TOP).odb)),$(stage)))
@@ -200,6 +205,11 @@ check-utilization: $(foreach stage,$(UTILIZATION_STAGES),$(BUILD_DIR)/$(stage)/a
 
 check-hold-buffers: $(BUILD_DIR)/$(HOLD_STAGE)/area.rpt
 	python3 scripts/check_hold_buffers.py --report $< --limit-pct 8
+
+check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE)/clocks.slow.rpt
+	python3 scripts/check_clocks.py --report slow=$(BUILD_DIR)/$(CLOCK_STAGE)/clocks.slow.rpt \
+	  --report fast=$(BUILD_DIR)/$(CLOCK_STAGE)/clocks.fast.rpt --clocks core_clk,link_clk,spi_clk,tck \
+	  --ports fe_clk,dout_clk --macro-pins 22 --macro-lead-ns 0 --planned-lead-ns 0.6
 
 # layout picture of a stage's DEF, kept small for the run records
 PICTURE_STAGE ?= final
