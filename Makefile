@@ -182,7 +182,7 @@ early: $(STITCH_DEF)
 
 # layout figures that the sign-off command leaves to the project
 include tools/reports.mk
-.PHONY: check-utilization check-hold-buffers check-clocks
+.PHONY: check-utilization check-hold-buffers check-clocks power-ir check-macro-power
 
 REPORT_STAGES = floorplan scan power place stitch cts route final
 UTILIZATION_STAGE = power
@@ -210,6 +210,29 @@ check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE)/clocks.slow.rpt
 	python3 scripts/check_clocks.py --report slow=$(BUILD_DIR)/$(CLOCK_STAGE)/clocks.slow.rpt \
 	  --report fast=$(BUILD_DIR)/$(CLOCK_STAGE)/clocks.fast.rpt --clocks core_clk,link_clk,spi_clk,tck \
 	  --ports fe_clk,dout_clk --macro-pins 22 --macro-lead-ns 0 --planned-lead-ns 0.6
+
+# power and drop of one workload (POWER_RUN = workload or bist), on the final layout unless POWER_LAYOUT names another
+POWER_RUN = workload
+POWER_DIR = $(BUILD_DIR)/signoff/power_$(POWER_RUN)
+
+power-ir:
+	signoff run signoff/cic.toml -j $(THREADS) --only power,ir -D power_run=$(POWER_RUN) \
+	  $(if $(POWER_LAYOUT),-D layout=$(POWER_LAYOUT)) --out $(POWER_DIR)
+
+# the run of the power check, once more on the RTL, with a count of the macros' accesses
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SRAM_TYPICAL_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+check-macro-power:
+	@test -f $(POWER_DIR)/power/instances.tsv || { echo "FAIL macro power: no power run in $(POWER_DIR) (make power-ir)"; exit 1; }
+	$(call run_macro_access,$(POWER_RUN))
+	python3 scripts/check_macro_power.py --accesses $(MACRO_ACCESS_DIR)/$(POWER_RUN).log \
+	  --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
+	  $(foreach lib,$(SRAM_TYPICAL_LIBS),--liberty $(lib)) \
+	  --from-ns $(POWER_RUN)_start_ns --to-ns $(POWER_RUN)_end_ns --top $(BENCH_TOP).dut --tolerance-pct 10
 
 # layout picture of a stage's DEF, kept small for the run records
 PICTURE_STAGE ?= final

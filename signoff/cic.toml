@@ -1,4 +1,4 @@
-include = ["signoff/cic.limits.toml", "signoff/logic.toml", "signoff/coverage.toml"]
+include = ["signoff/cic.limits.toml", "signoff/logic.toml", "signoff/coverage.toml", "signoff/power.toml"]
 design = "design.json"
 
 # routed chip, or an earlier stage with -D layout=build/stitch/cic_chip
