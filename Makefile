@@ -184,7 +184,7 @@ early: $(STITCH_DEF)
 include tools/reports.mk
 .PHONY: check-utilization check-hold-buffers check-clocks power-ir check-macro-power
 
-REPORT_STAGES = floorplan scan power place stitch cts route final
+REPORT_STAGES = floorplan scan power place stitch cts route
 UTILIZATION_STAGE = power
 HOLD_STAGE = route
 CLOCK_STAGE = cts
