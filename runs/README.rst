@@ -18,7 +18,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `scan_stitch`_                scan chains        -2.327    -4,358.9   -0.678                  2,003.40 um           68,100
 `pixel_pipeline`_             scan chains        -1.912    -36.7      -0.668                  2,029.86 um, 58.45%   72,409
 `netlist_sims`_               scan chains, BIST
-`layout_checks`_              routing            -2.038    -231.3     0.147             0     2,029.86 um, 64.60%
+`layout_checks`_              routing            -0.061    -0.061     -0.026            0     2,029.86 um, 60.69%
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
