@@ -93,7 +93,11 @@ export DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
-export HOLD_MARGIN = 0.05
+# Sign-off reads the slow corner with 12% more wire capacitance and the fast one
+# with 12% less than the extraction rules that the flow uses, so repairs keep a margin.
+export SETUP_MARGIN = 0.15
+export HOLD_MARGIN = 0.2
+export LIMIT_MARGIN = 15
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

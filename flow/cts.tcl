@@ -108,14 +108,32 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
 detailed_placement
 estimate_parasitics -placement
 
-# a buffer far from its feed arrives late, so it moves up the tree by its lateness
+# A buffer far from its feed arrives late, so it moves up the tree one level
+# at a time until it is on time, and back one level if that overshoots.
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
-  set late [expr {[get_property [get_pins [get_full_name $macro]/A_CLK] arrival_max_rise] - $target}]
-  if {$late > $::env(CLOCK_TAP_TOLERANCE)} {
-    set input [[$block findInst [get_full_name $macro]_clock_buffer] findITerm A]
-    set net [early_clock_net [$input getNet] [expr {$target - $late}]]
+  set clock_pin [get_pins [get_full_name $macro]/A_CLK]
+  set input [[$block findInst [get_full_name $macro]_clock_buffer] findITerm A]
+  for {set step 0} {$step < 8} {incr step} {
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $target}]
+    if {$late <= $::env(CLOCK_TAP_TOLERANCE)} {
+      break
+    }
+    set previous [$input getNet]
+    set driver [$previous getFirstOutput]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set net [early_clock_net $previous [expr {[get_property $driver_pin arrival_max_rise] - 0.01}]]
+    if {[$net getName] eq [$previous getName]} {
+      break
+    }
     $input disconnect
     $input connect $net
+    estimate_parasitics -placement
+    if {[get_property $clock_pin arrival_max_rise] < $target - $::env(MACRO_CLOCK_LEAD)} {
+      $input disconnect
+      $input connect $previous
+      estimate_parasitics -placement
+      break
+    }
     puts $report [format "%s late by %.3f ns, fed from %s" [get_full_name $macro] $late [$net getName]]
   }
 }
@@ -198,7 +216,7 @@ close $report
 report_clock_skew > $out/skew.rpt
 
 # setup at the slow corner, hold at both
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt

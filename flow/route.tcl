@@ -20,8 +20,8 @@ global_route -congestion_report_file $out/congestion.rpt
 
 # repair on global routes
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
+repair_design -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -congestion_report_file $out/congestion.rpt
@@ -32,7 +32,8 @@ check_placement -verbose -report_file_name $out/placement.rpt
 # detailed route
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -extract_args "-ext_model_file $rules" -hold_margin $::env(HOLD_MARGIN)
+repair_routed_timing -extract_args "-ext_model_file $rules" -setup_margin $::env(SETUP_MARGIN) \
+  -hold_margin $::env(HOLD_MARGIN) -design_args "-slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)"
 
 # fillers and checks
 filler_placement $::env(FILL_CELLS)
