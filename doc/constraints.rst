@@ -231,6 +231,19 @@ edge sees the reset still asserted or already released, the register keeps
 the same value, so the removal check against it has no effect and is
 dropped. The recovery check, 60 ns ahead of the next falling edge, stays.
 
+Proof of the lockup-latch exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stitch connects the output of each lockup latch to the scan data
+input (``SCD``) of one scan flop and to nothing else. In a scan flop the scan
+enable selects between ``D`` and ``SCD``, and in the functional and BIST modes
+``scan_en_i`` is held at 0 by case analysis, so the state of every flop comes
+from ``D``. No value that passes a lockup latch can then reach a register, and
+a late or early change at its output changes no state. The bound of one core
+period keeps the paths timed, as the crossing checks ask, and the hold check
+is cut. In the scan modes the same paths carry the shift data and are timed
+in full.
+
 Checks
 ------
 
