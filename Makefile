@@ -42,7 +42,7 @@ all: stitch
 SIGNOFF_THREADS ?= 14
 
 ci: model reset-xcheck
-	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
+	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 	$(MAKE) synth place stitch check-floorplan scan-shift equivalence early
 
 # Each stage keeps a hash of its inputs' contents and of the settings given on
