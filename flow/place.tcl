@@ -5,6 +5,7 @@ read_db [file join [stage_dir power] $::env(TOP).odb]
 set out [stage_dir place]
 
 read_constraints func
+estimate_forwarded_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -17,6 +18,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # repair and legal placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt
 

@@ -14,7 +14,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 check_constraints $mode $out/$mode.setup.rpt
 
 # clocks are ideal until the tree is built
-if {$stage ni {place stitch}} {
+if {$stage in {place stitch}} {
+  estimate_forwarded_clocks
+} else {
   set_propagated_clock [all_clocks]
 }
 switch $::env(PARASITICS) {

@@ -5,7 +5,7 @@ proc read_libraries {} {
 }
 
 # Every mode at both corners, so that repair sees setup at the slow corner and
-# hold at both. Forwarded clocks are judged later with one corner loaded.
+# hold at both.
 proc read_corner_libraries {} {
   foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
     read_liberty $lib
@@ -15,6 +15,7 @@ proc read_corner_libraries {} {
 proc define_scenes {} {
   foreach mode $::env(MODES) {
     read_constraints $mode -mode $mode
+    read_sdc -mode $mode flow/forwarded_ports.sdc
   }
   foreach mode $::env(MODES) {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
@@ -45,6 +46,17 @@ proc read_constraints {mode args} {
   set warnings [lsearch -all -inline -regexp [split $output "\n"] {WARNING|ERROR}]
   if {[llength $warnings]} {
     error "constraints of mode $mode do not all apply:\n[join $warnings \n]"
+  }
+}
+
+# Before the tree the forwarded clocks would reach their pins with no delay,
+# while their data crosses a register and an output pad, so they are given
+# the latency that the clock pad's path adds over the launching register's.
+# The test modes drive those pins as plain outputs and define no such clock.
+proc estimate_forwarded_clocks {} {
+  set clocks [get_clocks -quiet $::env(FORWARDED_CLOCKS)]
+  if {[llength $clocks]} {
+    set_clock_latency -source $::env(FORWARDED_CLOCK_LATENCY) $clocks
   }
 }
 
