@@ -398,9 +398,12 @@ dict for {chain order} $chains {
   if {![string match sg13g2_tielo* [[$tie getMaster] getName]]} {
     error "scan output $chain is driven by [$tie getName], not by a tie"
   }
+  # repair may have left one tie for several exits
   $exit_input disconnect
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $tie_net
+  if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
   $exit_input connect $previous_net
   puts $report "chain $chain flops [llength $order] lockups $chain_lockups\
     first [[lindex $order 0 0] getName] last [$previous_inst getName]"
