@@ -24,7 +24,7 @@ FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 MODE_SDCS = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
-LAYOUT_SCRIPTS = flow/util.tcl flow/config.mk flow/pad_list.tsv tools/tools.mk
+LAYOUT_SCRIPTS = flow/util.tcl flow/forwarded_ports.sdc flow/config.mk flow/pad_list.tsv tools/tools.mk
 
 include tools/tools.mk
 include tools/reset_xcheck.mk
