@@ -11,6 +11,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# the supply grid hides the rest
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible false
