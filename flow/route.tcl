@@ -32,8 +32,11 @@ check_placement -verbose -report_file_name $out/placement.rpt
 # detailed route
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -extract_args "-ext_model_file $rules" -setup_margin $::env(SETUP_MARGIN) \
-  -hold_margin $::env(HOLD_MARGIN) -design_args "-slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)"
+# A third round stops the router with an internal error on this design. A
+# fill share of 0.012 adds ten times that, 12%, to the wire capacitance near
+# the target, as sign-off does at the slow corner.
+repair_routed_timing -rounds 2 -fill_share 0.012 -extract_args "-ext_model_file $rules" \
+  -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -design_args "-slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)"
 
 # fillers and checks
 filler_placement $::env(FILL_CELLS)
