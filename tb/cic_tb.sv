@@ -357,6 +357,8 @@ module cic_tb;
     real cycles;
     realtime quiet_start;
     realtime quiet_stop;
+    realtime window_start;
+    realtime window_end;
 
     u_tap.instruction(BIST_START);
     u_tap.dr_scan(1, 256'd1, data_out);
@@ -394,6 +396,18 @@ module cic_tb;
       fail($sformatf("BIST took up to %0.0f cycles, limit 6000", cycles));
     if (cycles < 5120.0)
       fail($sformatf("output was quiet for only %0.0f cycles during the BIST run", cycles));
+
+    // power window with all 11 macros under test
+    // both sequencers start together inside the quiet stretch, the 512-word test takes at least
+    // 5,120 cycles and the 256-word test at least 2,560, so the window holds wherever the run lies
+    if (test_name == "bist") begin
+      window_start = quiet_stop - 5120.0 * period;
+      window_end = quiet_start + 2560.0 * period;
+      if (window_end <= window_start)
+        fail("BIST run too long to bound a window with every macro under test");
+      $display("FIGURE bist_start_ns %0d", longint'($ceil(window_start)));
+      $display("FIGURE bist_end_ns %0d", longint'($floor(window_end)));
+    end
 
     for (int macro = 0; macro < 11; macro++) begin
       u_tap.instruction(BIST_SELECT);
@@ -696,6 +710,10 @@ module cic_tb;
                      u_receiver.history[best_first + best_count].number));
       $display("FIGURE event_cycles %0.1f", (u_receiver.history[best_first + best_count].trailer_time
                                             - u_receiver.history[best_first].trailer_time) / period / best_count);
+
+      // the same span is the power window of sustained readout
+      $display("FIGURE workload_start_ns %0d", longint'($ceil(u_receiver.history[best_first].trailer_time)));
+      $display("FIGURE workload_end_ns %0d", longint'($floor(u_receiver.history[best_first + best_count].trailer_time)));
     end
 
     // the activity run must also spend most of its time out of reset
