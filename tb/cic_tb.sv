@@ -578,12 +578,14 @@ module cic_tb;
     check_counters();
   endtask
 
-  // test mode: the SPI slave takes clk_i as its clock, and while events go out the data lines
-  // carry the chains' ends (the RTL's ties) and the forwarded clocks stop
+  // test mode: the SPI slave takes clk_i as its clock, and while events go out the forwarded
+  // clocks stop
   task automatic check_test_mode();
     logic [15:0] read_back;
     logic [7:0] command;
     logic [7:0] lines_seen;
+    int fe_stopped;
+    int dclk_stopped;
     realtime give_up;
 
     u_monitor.enabled = 0;
@@ -618,22 +620,30 @@ module cic_tb;
     single_trigger(u_frontend.machine_edge + 6, 0, 0);
     single_trigger(u_frontend.machine_edge + 600, 0, 1);
     lines_seen = '0;
+    fe_stopped = 0;
+    dclk_stopped = 0;
     give_up = $realtime + 80000.0;
     while (lines_seen !== 8'hFF && $realtime < give_up) begin
       @(posedge clk);
       #(1.0);
       if ((dout & ~lines_seen) !== 8'h00) begin
         lines_seen = lines_seen | dout;
+        fe_stopped += fe_clk === 1'b1;
+        dclk_stopped += dclk === 1'b1;
         test_mode = 1'b1;
         #(1.0);
-        if (dout !== 8'h00 || fe_clk !== 1'b0 || dclk !== 1'b0)
-          fail($sformatf("test mode: dout_o %h, fe_clk_o %b, dclk_o %b, expected all low", dout, fe_clk, dclk));
+        // dout_o is left alone: in test mode it carries the chains' ends, tied low in the RTL but
+        // live flops in a stitched netlist
+        if (fe_clk !== 1'b0 || dclk !== 1'b0)
+          fail($sformatf("test mode: fe_clk_o %b and dclk_o %b, expected both low", fe_clk, dclk));
         #(1.0);
         test_mode = 1'b0;
       end
     end
     if (lines_seen !== 8'hFF)
       fail($sformatf("testbench: lines %b never high for the test-mode check", ~lines_seen));
+    if (fe_stopped == 0 || dclk_stopped == 0)
+      fail("testbench: test mode never came while fe_clk_o or dclk_o was high");
 
     wait_drained(1.0e5);
     assert_reset();
