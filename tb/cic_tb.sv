@@ -481,26 +481,91 @@ module cic_tb;
       fail($sformatf("%s: dout_o %h and spi_miso_o %b in reset", context_text, dout, miso));
   endtask
 
+  // pauses after a bit in each half of a scan, and after the last bit if asked
+  function automatic logic [255:0] random_pauses(int length, bit after_last);
+    logic [255:0] pauses;
+    pauses = '0;
+    pauses[random_range(0, length / 2 - 1)] = 1'b1;
+    pauses[random_range(length / 2, length - 2)] = 1'b1;
+    pauses[length - 1] = after_last;
+    return pauses;
+  endfunction
+
+  // rising edges that a pause adds: into Pause, its length, Exit2, and back to Shift unless last
+  function automatic int pause_edges(int length, logic [255:0] pauses, int pause_length);
+    int edges;
+    edges = 0;
+    for (int i = 0; i < length; i++)
+      if (pauses[i])
+        edges += pause_length + 2 + (i < length - 1 ? 1 : 0);
+    return edges;
+  endfunction
+
   // EXTEST shift with held outputs
-  task automatic extest_shift(logic [50:0] held, logic [50:0] next);
+  task automatic extest_shift(logic [50:0] held, logic [50:0] next, logic [255:0] pauses = '0,
+                              int pause_length = 0);
     logic [255:0] data_out;
+    int edges;
+    // 56 rising edges from Run-Test/Idle back to it without pauses, the update after the last but one
+    edges = 56 + pause_edges(51, pauses, pause_length);
     fork
       begin
         u_tap.align = 1;
-        u_tap.dr_scan(51, chain_order(next), data_out);
+        u_tap.dr_scan_paused(51, chain_order(next), pauses, pause_length, data_out);
         u_tap.align = 0;
       end
       begin
-        // 56 rising edges from Run-Test/Idle back to it, the update after the 55th
-        for (int edges = 1; edges <= 56; edges++) begin
+        for (int edge_count = 1; edge_count <= edges; edge_count++) begin
           @(posedge tck);
-          if (edges <= 55)
-            check_driven(held, "EXTEST shift");
+          if (edge_count < edges)
+            check_driven(held, pauses == 0 ? "EXTEST shift" : "EXTEST shift through Pause-DR");
         end
       end
     join
     compare_capture(data_out, FIRST_OUTPUT_CELL, "EXTEST capture");
     check_driven(next, "EXTEST update");
+  endtask
+
+  // an instruction takes effect at Update-IR, so EXTEST holds the outputs through Pause-IR
+  task automatic extest_leave_paused(logic [50:0] held);
+    logic [3:0] captured;
+    int pause_length;
+    int edges;
+    pause_length = random_range(1, 4);
+    edges = 10 + pause_edges(4, 256'b1000, pause_length);
+    fork
+      u_tap.ir_scan_paused(BYPASS, 4'b1000, pause_length, captured);
+      for (int edge_count = 1; edge_count < edges; edge_count++) begin
+        @(posedge tck);
+        check_driven(held, "EXTEST through Pause-IR");
+      end
+    join
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b in a scan through Pause-IR, expected 0001", captured));
+  endtask
+
+  // scans through Pause-IR and Pause-DR
+  task automatic test_pauses();
+    logic [255:0] data_in;
+    logic [255:0] data_out;
+    logic [3:0] captured;
+    logic [31:0] marker;
+
+    u_tap.ir_scan_paused(BYPASS, 4'b0010, random_range(0, 3), captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b in a scan through Pause-IR, expected 0001", captured));
+    data_in = {192'd0, random_word(), random_word()};
+    u_tap.dr_scan_paused(65, data_in, random_pauses(65, 1), random_range(0, 3), data_out);
+    if (data_out[0] !== 1'b0 || data_out[64:1] !== data_in[63:0])
+      fail($sformatf("BYPASS scan through Pause-DR: sent %h, got %h", data_in[63:0], data_out[64:0]));
+
+    u_tap.ir_scan_paused(SAMPLE, 4'b0101, random_range(0, 3), captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b in a scan through Pause-IR, expected 0001", captured));
+    marker = random_word();
+    u_tap.dr_scan_paused(160, {224'd0, marker}, random_pauses(160, 0), random_range(0, 3), data_out);
+    if (data_out[51 +: 32] !== marker)
+      fail($sformatf("SAMPLE/PRELOAD scan through Pause-DR: marker %h came out as %h", marker, data_out[51 +: 32]));
   endtask
 
   task automatic test_boundary_scan_in_reset();
@@ -550,6 +615,19 @@ module cic_tb;
     extest_shift(pattern, next);
     u_tap.instruction(BYPASS);
     check_released("EXTEST left by BYPASS");
+
+    // PRELOAD and EXTEST through Pause-DR, left through Pause-IR
+    u_tap.instruction(SAMPLE);
+    pattern = extest_pattern();
+    u_tap.dr_scan_paused(51, chain_order(pattern), random_pauses(51, 0), random_range(0, 3), data_out);
+    u_monitor.enabled = 0;
+    u_tap.instruction(EXTEST);
+    #(10.0);
+    check_driven(pattern, "EXTEST after a PRELOAD through Pause-DR");
+    next = extest_pattern();
+    extest_shift(pattern, next, random_pauses(51, 1), random_range(0, 3));
+    extest_leave_paused(next);
+    check_released("EXTEST left through Pause-IR");
 
     // EXTEST left by trst_ni
     u_tap.instruction(SAMPLE);
@@ -817,6 +895,7 @@ module cic_tb;
     u_tap.check_length(BIST_STATUS, 3, "BIST_STATUS");
     u_tap.check_length(BIST_SELECT, 4, "BIST_SELECT");
     u_tap.check_length(BIST_RESULT, 78, "BIST_RESULT");
+    test_pauses();
     u_tap.instruction(BIST_STATUS);
     u_tap.read_status(status);
     if (status != 3'b000)

@@ -103,7 +103,10 @@ module tb_tap_host (
   endtask
 
   // from Run-Test/Idle through one scan and back
-  task automatic scan(input int kind, input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+  // a set bit of pauses leaves Shift after that bit for Pause, held for pause_length cycles, and
+  // returns through Exit2; after the last bit it goes on from Exit2 to Update
+  task automatic scan(input int kind, input int length, input logic [255:0] data_in, input logic [255:0] pauses,
+                      input int pause_length, output logic [255:0] data_out);
     logic bit_out;
     data_out = '0;
     if (in_reset)
@@ -121,8 +124,15 @@ module tb_tap_host (
     step(1'b0);
     capture_cycle();
     for (int i = 0; i < length; i++) begin
-      cycle(i == length - 1, data_in[i], 1, bit_out);
+      cycle(i == length - 1 || pauses[i], data_in[i], 1, bit_out);
       data_out[i] = bit_out;
+      if (pauses[i]) begin
+        repeat (pause_length + 1)
+          step(1'b0);
+        step(1'b1);
+        if (i < length - 1)
+          step(1'b0);
+      end
     end
     step(1'b1);
     update_time = $realtime;
@@ -134,6 +144,8 @@ module tb_tap_host (
     int kind;
     int length;
     logic [255:0] data;
+    logic [255:0] pauses;
+    int pause_length;
   } request_t;
 
   request_t requests [$];
@@ -143,11 +155,13 @@ module tb_tap_host (
   event posted_event;
   event completed_event;
 
-  function automatic int post(int kind, int length, logic [255:0] data);
+  function automatic int post(int kind, int length, logic [255:0] data, logic [255:0] pauses, int pause_length);
     request_t request;
     request.kind = kind;
     request.length = length;
     request.data = data;
+    request.pauses = pauses;
+    request.pause_length = pause_length;
     requests.push_back(request);
     posted++;
     ->posted_event;
@@ -161,16 +175,17 @@ module tb_tap_host (
       while (requests.size() == 0)
         @(posted_event);
       request = requests.pop_front();
-      scan(request.kind, request.length, request.data, result);
+      scan(request.kind, request.length, request.data, request.pauses, request.pause_length, result);
       results[completed] = result;
       completed++;
       ->completed_event;
     end
   end
 
-  task automatic run(input int kind, input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+  task automatic run(input int kind, input int length, input logic [255:0] data_in, output logic [255:0] data_out,
+                     input logic [255:0] pauses = '0, input int pause_length = 0);
     int ticket;
-    ticket = post(kind, length, data_in);
+    ticket = post(kind, length, data_in, pauses, pause_length);
     while (completed <= ticket)
       @(completed_event);
     data_out = results[ticket];
@@ -185,6 +200,18 @@ module tb_tap_host (
 
   task automatic dr_scan(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
     run(DR_SCAN, length, data_in, data_out);
+  endtask
+
+  task automatic ir_scan_paused(input logic [3:0] code, input logic [3:0] pauses, input int pause_length,
+                                output logic [3:0] captured);
+    logic [255:0] data_out;
+    run(IR_SCAN, 4, {252'd0, code}, data_out, {252'd0, pauses}, pause_length);
+    captured = data_out[3:0];
+  endtask
+
+  task automatic dr_scan_paused(input int length, input logic [255:0] data_in, input logic [255:0] pauses,
+                                input int pause_length, output logic [255:0] data_out);
+    run(DR_SCAN, length, data_in, data_out, pauses, pause_length);
   endtask
 
   task automatic reset_by_tms();
