@@ -83,6 +83,7 @@
       "+test=bursts",
       "+test=overflow",
       "+test=clusters",
+      "+test=pressure",
       "+test=bist",
       "+test=spi",
       "+test=tap",

@@ -7,7 +7,7 @@ import cic_model as model
 from cic_model import CHIPS, COLUMNS, ROWS, FLAG_BIST, FLAG_OVERFLOW
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("smoke", "workload", "random", "bursts", "overflow", "clusters", "edges", "bist")
+CASE_NAMES = ("smoke", "workload", "random", "bursts", "overflow", "clusters", "edges", "bist", "labels", "readers")
 
 # readout estimate, in core cycles
 CORE_PER_LINK = 3
@@ -194,7 +194,34 @@ def dropped_merge_pixels():
     return line + fill + kept + absorbed + taker + taken + after
 
 
+# label pressure
+# Isolated pixels in every other column of rows 2p-1 and 2p+1 keep 60 clusters
+# open from the last row pair while 60 new ones start, so the clusterizer runs
+# out of labels and must write the held records before the row pair ends.
+
+def label_rows(chip, rows, offset):
+    return [(chip, row, column) for row in rows for column in range(offset, COLUMNS, 2)]
+
+
+def label_pressure_pixels():
+    return label_rows(2, (1, 3, 5), 0) + label_rows(5, (7, 9, 11), 1)
+
+
+def merge_fan_pixels():
+    # 60 clusters started in row 2p+1, each joined to the run in row 2p+2 as the window passes
+    pixels = []
+    for chip, pair in ((1, 0), (3, 3), (6, 5)):
+        upper = 2 * pair + 1
+        pixels += [(chip, upper, column) for column in range(0, COLUMNS, 2)]
+        pixels += [(chip, upper + 1, column) for column in range(COLUMNS)]
+    return pixels
+
+
 # cases
+
+READER_COMBS = 3
+READER_SPACING = (715, 642, 641, 642, 642, 641, 641, 642, 640)
+READER_EXTRA = (0, 0, 0, 0, 0, 0, 2, 1, 2)
 
 def smoke_case():
     first = model.map_from_pixels(
@@ -216,13 +243,17 @@ def heavy_map(rng):
     return model.map_from_pixels(small_clusters(rng, 492), strips)
 
 
-def comb_map(bands):
+def comb_pixels_all(bands):
     pixels = []
     for chip in range(CHIPS):
         for band in range(bands):
             pixels += [(chip, 4 * band + 1, column) for column in range(0, COLUMNS - 1, 2)]
             pixels += [(chip, 4 * band + 2, column) for column in range(COLUMNS - 1)]
-    return model.map_from_pixels(pixels, [])
+    return pixels
+
+
+def comb_map(bands):
+    return model.map_from_pixels(comb_pixels_all(bands), [])
 
 
 def workload_case():
@@ -297,6 +328,34 @@ def clusters_case():
     return [8] * CHIPS, triggers, maps, 0
 
 
+def labels_case():
+    rng = random.Random(67)
+    maps = [model.map_from_pixels(label_pressure_pixels())]
+    maps.append(model.map_from_pixels(merge_fan_pixels()))
+    dense = random_map(rng, 0.35, 0.1)
+    maps.append([frame if chip < 4 else model.empty_frame() for chip, frame in enumerate(dense)])
+    triggers = [5 + 600 * index for index in range(len(maps))]
+    return [8] * CHIPS, triggers, maps, 0
+
+
+def readers_case():
+    # Comb events hold the pixel clusterizer back. The events after them come every two of its
+    # event periods, so the strip clusterizer asks for each new event's chip 2 words at one
+    # phase of the pixel clusterizer's work on an older event, which is set to its chip 2 reads.
+    rng = random.Random(71)
+    strips = [(chip, strip) for chip in range(CHIPS) for strip in range(chip % 3, model.STRIPS, 9) if chip != 1]
+    strips += [(1, strip) for strip in range(1, 64, 9)] + [(1, strip) for strip in range(64, 107, 3)]
+    maps = [model.map_from_pixels(comb_pixels_all(3), strips) for _ in range(READER_COMBS)]
+    for extra in READER_EXTRA:
+        # each extra strip run in chip 0 delays the strip clusterizer's chip 2 reads by a cycle
+        delay = [(0, strip) for strip in range(2, 2 + 2 * extra, 2)]
+        maps.append(model.map_from_pixels(small_clusters(rng, 40), strips + delay))
+    triggers = [4 + model.FRAME_CYCLES * index for index in range(READER_COMBS)]
+    for spacing in READER_SPACING:
+        triggers.append(triggers[-1] + spacing)
+    return [8] * CHIPS, triggers, maps, 0
+
+
 def edges_case():
     rng = random.Random(53)
     delays = [10, 1, 6, 40, 12, 2, 8, 14]
@@ -326,6 +385,8 @@ BUILDERS = {
     "clusters": clusters_case,
     "edges": edges_case,
     "bist": bist_case,
+    "labels": labels_case,
+    "readers": readers_case,
 }
 
 

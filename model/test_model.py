@@ -370,6 +370,7 @@ def test_case_flags():
     assert flags["overflow"] & model.FLAG_OVERFLOW
     assert flags["bist"] & model.FLAG_BIST
     assert flags["smoke"] == 0 and flags["clusters"] == 0 and flags["workload"] == 0
+    assert flags["labels"] == 0 and flags["readers"] == 0
 
 
 def test_workload_queues_full_hit_events_behind_combs():
@@ -382,6 +383,24 @@ def test_workload_queues_full_hit_events_behind_combs():
     assert all(event.pixels.dropped == 0 for event in result.events)
     assert [len(model.pixel_records(event.pixels)) for event in result.events[:2]] == [24, 24]
     assert [len(event.pixels.entries) for event in result.events[:2]] == [1440, 1440]
+
+
+def test_label_pressure_keeps_120_clusters_open():
+    case = model.read_case(CASES, "labels")
+    result = model.run(case.triggers, case.delays, case.maps)
+    assert all(event.pixels.dropped == 0 for event in result.events)
+    records = model.pixel_records(result.events[0].pixels)
+    assert len(records) == 360 and all(record & 0xFF == 1 for record in records)
+    rows = case.maps[0][2].rows
+    assert [bin(rows[row]).count("1") for row in (1, 3, 5)] == [60, 60, 60]
+
+
+def test_reader_strip_words_differ_from_chip_2_pixel_words():
+    case = model.read_case(CASES, "readers")
+    pixel_words = {word for frames in case.maps for word in model.frame_words(frames[2])[2:]}
+    for frames in case.maps:
+        strip_words = model.frame_words(frames[2])[:2]
+        assert all(word != 0 and word not in pixel_words for word in strip_words)
 
 
 def test_bursts_refuse_only_the_last_trigger():

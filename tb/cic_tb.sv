@@ -809,7 +809,7 @@ module cic_tb;
       #(reset_low * 2.0 - $realtime + 1000.0);
   endtask
 
-  task automatic run_clusters();
+  task automatic run_two_cases();
     power_up();
     play_case(0);
     wait_drained(case_span(0));
@@ -1254,6 +1254,7 @@ module cic_tb;
     case (test_name)
       "workload", "random", "bursts", "overflow", "bist": case_names.push_back(test_name);
       "clusters": case_names = '{"clusters", "edges"};
+      "pressure": case_names = '{"readers", "labels"};
       "tap": case_names.push_back("edges");
       "resets": case_names = '{"smoke", "edges"};
       "smoke": case_names.push_back("smoke");
@@ -1288,7 +1289,7 @@ module cic_tb;
       case (test_name)
         "workload": run_workload();
         "random", "bursts", "overflow": run_case_test();
-        "clusters": run_clusters();
+        "clusters", "pressure": run_two_cases();
         "bist": run_bist_test();
         "spi": run_spi();
         "tap": run_tap();
