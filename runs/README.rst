@@ -15,6 +15,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `window_width`_, W = 12       placement          -4.292    -4,892.1   -0.674                  2,079.00 um, 60.22%   83,825
 `window_width`_, W = 8        placement          -1.886    -4,026.9   -0.685                                        68,100
 `mutants_first`_              bench, mutants
+`mutants_pressure`_           bench, mutants
 `scan_stitch`_                scan chains        -2.327    -4,358.9   -0.678                  2,003.40 um           68,100
 `pixel_pipeline`_             scan chains        -1.912    -36.7      -0.668                  2,029.86 um, 58.45%   72,409
 `netlist_sims`_               scan chains, BIST
@@ -27,6 +28,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _place_first_full: place_first_full.rst
 .. _window_width: window_width.rst
 .. _mutants_first: mutants_first.rst
+.. _mutants_pressure: mutants_pressure.rst
 .. _scan_stitch: scan_stitch.rst
 .. _pixel_pipeline: pixel_pipeline.rst
 .. _netlist_sims: netlist_sims.rst

@@ -46,4 +46,6 @@ The others wait for better tests:
   the run carry), where the random and directed maps do not yet reach the
   cases that tell them apart.
 
-The mutants stay open in ``signoff/pending`` until the bars are met.
+The mutants stay open in ``signoff/pending`` until the bars are met. The
+record "Mutants after the pressure run" has the counts after the tests that
+answered the buffer and pixel clusterizer survivors.
