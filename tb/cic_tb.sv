@@ -398,8 +398,9 @@ module cic_tb;
       fail($sformatf("output was quiet for only %0.0f cycles during the BIST run", cycles));
 
     // power window with all 11 macros under test
-    // both sequencers start together inside the quiet stretch, the 512-word test takes at least
-    // 5,120 cycles and the 256-word test at least 2,560, so the window holds wherever the run lies
+    // Both sequencers start together inside the quiet stretch. The 512-word test takes at least
+    // 5,120 cycles and the 256-word test at least 2,560, so this window lies inside the 256-word
+    // test wherever the run falls in the stretch.
     if (test_name == "bist") begin
       window_start = quiet_stop - 5120.0 * period;
       window_end = quiet_start + 2560.0 * period;
@@ -532,6 +533,7 @@ module cic_tb;
     int pause_length;
     int edges;
     pause_length = random_range(1, 4);
+    // 10 rising edges from Run-Test/Idle back to it without the pause, the update after the last but one
     edges = 10 + pause_edges(4, 256'b1000, pause_length);
     fork
       u_tap.ir_scan_paused(BYPASS, 4'b1000, pause_length, captured);
