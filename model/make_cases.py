@@ -219,10 +219,6 @@ def merge_fan_pixels():
 
 # cases
 
-READER_COMBS = 3
-READER_SPACING = (715, 642, 641, 642, 642, 641, 641, 642, 640)
-READER_EXTRA = (0, 0, 0, 0, 0, 0, 2, 1, 2)
-
 def smoke_case():
     first = model.map_from_pixels(
         [(0, 0, 10), (0, 1, 10), (0, 1, 11), (2, 7, 119), (3, 8, 0), (7, 15, 119)],
@@ -338,12 +334,21 @@ def labels_case():
     return [8] * CHIPS, triggers, maps, 0
 
 
+# Comb events hold the pixel clusterizer back. The events after them come every
+# two of its event periods (641 or 642 link cycles), so the strip clusterizer
+# asks for each new event's chip 2 words at one phase of the pixel
+# clusterizer's work on an older event. The first spacing sets that phase to
+# the pixel clusterizer's chip 2 reads, and extra strip runs make up the drift.
+# The values hold for the window of 8 columns and the present pipelines.
+READER_COMBS = 3
+READER_SPACING = (715, 642, 641, 642, 642, 641, 641, 642, 640)
+READER_EXTRA = (0, 0, 0, 0, 0, 0, 2, 1, 2)
+
+
 def readers_case():
-    # Comb events hold the pixel clusterizer back. The events after them come every two of its
-    # event periods, so the strip clusterizer asks for each new event's chip 2 words at one
-    # phase of the pixel clusterizer's work on an older event, which is set to its chip 2 reads.
     rng = random.Random(71)
     strips = [(chip, strip) for chip in range(CHIPS) for strip in range(chip % 3, model.STRIPS, 9) if chip != 1]
+    # 15 runs in chip 1's upper word put the two chip 2 requests one pixel read burst apart
     strips += [(1, strip) for strip in range(1, 64, 9)] + [(1, strip) for strip in range(64, 107, 3)]
     maps = [model.map_from_pixels(comb_pixels_all(3), strips) for _ in range(READER_COMBS)]
     for extra in READER_EXTRA:
