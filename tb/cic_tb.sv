@@ -357,6 +357,8 @@ module cic_tb;
     real cycles;
     realtime quiet_start;
     realtime quiet_stop;
+    realtime window_start;
+    realtime window_end;
 
     u_tap.instruction(BIST_START);
     u_tap.dr_scan(1, 256'd1, data_out);
@@ -394,6 +396,19 @@ module cic_tb;
       fail($sformatf("BIST took up to %0.0f cycles, limit 6000", cycles));
     if (cycles < 5120.0)
       fail($sformatf("output was quiet for only %0.0f cycles during the BIST run", cycles));
+
+    // power window with all 11 macros under test
+    // Both sequencers start together inside the quiet stretch. The 512-word test takes at least
+    // 5,120 cycles and the 256-word test at least 2,560, so this window lies inside the 256-word
+    // test wherever the run falls in the stretch.
+    if (test_name == "bist") begin
+      window_start = quiet_stop - 5120.0 * period;
+      window_end = quiet_start + 2560.0 * period;
+      if (window_end <= window_start)
+        fail("BIST run too long to bound a window with every macro under test");
+      $display("FIGURE bist_start_ns %0d", longint'($ceil(window_start)));
+      $display("FIGURE bist_end_ns %0d", longint'($floor(window_end)));
+    end
 
     for (int macro = 0; macro < 11; macro++) begin
       u_tap.instruction(BIST_SELECT);
@@ -467,26 +482,92 @@ module cic_tb;
       fail($sformatf("%s: dout_o %h and spi_miso_o %b in reset", context_text, dout, miso));
   endtask
 
+  // pauses after a bit in each half of a scan, and after the last bit if asked
+  function automatic logic [255:0] random_pauses(int length, bit after_last);
+    logic [255:0] pauses;
+    pauses = '0;
+    pauses[random_range(0, length / 2 - 1)] = 1'b1;
+    pauses[random_range(length / 2, length - 2)] = 1'b1;
+    pauses[length - 1] = after_last;
+    return pauses;
+  endfunction
+
+  // rising edges that a pause adds: into Pause, its length, Exit2, and back to Shift unless last
+  function automatic int pause_edges(int length, logic [255:0] pauses, int pause_length);
+    int edges;
+    edges = 0;
+    for (int i = 0; i < length; i++)
+      if (pauses[i])
+        edges += pause_length + 2 + (i < length - 1 ? 1 : 0);
+    return edges;
+  endfunction
+
   // EXTEST shift with held outputs
-  task automatic extest_shift(logic [50:0] held, logic [50:0] next);
+  task automatic extest_shift(logic [50:0] held, logic [50:0] next, logic [255:0] pauses = '0,
+                              int pause_length = 0);
     logic [255:0] data_out;
+    int edges;
+    // 56 rising edges from Run-Test/Idle back to it without pauses, the update after the last but one
+    edges = 56 + pause_edges(51, pauses, pause_length);
     fork
       begin
         u_tap.align = 1;
-        u_tap.dr_scan(51, chain_order(next), data_out);
+        u_tap.dr_scan_paused(51, chain_order(next), pauses, pause_length, data_out);
         u_tap.align = 0;
       end
       begin
-        // 56 rising edges from Run-Test/Idle back to it, the update after the 55th
-        for (int edges = 1; edges <= 56; edges++) begin
+        for (int edge_count = 1; edge_count <= edges; edge_count++) begin
           @(posedge tck);
-          if (edges <= 55)
-            check_driven(held, "EXTEST shift");
+          if (edge_count < edges)
+            check_driven(held, pauses == 0 ? "EXTEST shift" : "EXTEST shift through Pause-DR");
         end
       end
     join
     compare_capture(data_out, FIRST_OUTPUT_CELL, "EXTEST capture");
     check_driven(next, "EXTEST update");
+  endtask
+
+  // an instruction takes effect at Update-IR, so EXTEST holds the outputs through Pause-IR
+  task automatic extest_leave_paused(logic [50:0] held);
+    logic [3:0] captured;
+    int pause_length;
+    int edges;
+    pause_length = random_range(1, 4);
+    // 10 rising edges from Run-Test/Idle back to it without the pause, the update after the last but one
+    edges = 10 + pause_edges(4, 256'b1000, pause_length);
+    fork
+      u_tap.ir_scan_paused(BYPASS, 4'b1000, pause_length, captured);
+      for (int edge_count = 1; edge_count < edges; edge_count++) begin
+        @(posedge tck);
+        check_driven(held, "EXTEST through Pause-IR");
+      end
+    join
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b in a scan through Pause-IR, expected 0001", captured));
+  endtask
+
+  // scans through Pause-IR and Pause-DR
+  task automatic test_pauses();
+    logic [255:0] data_in;
+    logic [255:0] data_out;
+    logic [3:0] captured;
+    logic [31:0] marker;
+
+    u_tap.ir_scan_paused(BYPASS, 4'b0010, random_range(0, 3), captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b in a scan through Pause-IR, expected 0001", captured));
+    data_in = {192'd0, random_word(), random_word()};
+    u_tap.dr_scan_paused(65, data_in, random_pauses(65, 1), random_range(0, 3), data_out);
+    if (data_out[0] !== 1'b0 || data_out[64:1] !== data_in[63:0])
+      fail($sformatf("BYPASS scan through Pause-DR: sent %h, got %h", data_in[63:0], data_out[64:0]));
+
+    u_tap.ir_scan_paused(SAMPLE, 4'b0101, random_range(0, 3), captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b in a scan through Pause-IR, expected 0001", captured));
+    marker = random_word();
+    u_tap.dr_scan_paused(160, {224'd0, marker}, random_pauses(160, 0), random_range(0, 3), data_out);
+    if (data_out[51 +: 32] !== marker)
+      fail($sformatf("SAMPLE/PRELOAD scan through Pause-DR: marker %h came out as %h", marker, data_out[51 +: 32]));
   endtask
 
   task automatic test_boundary_scan_in_reset();
@@ -537,6 +618,19 @@ module cic_tb;
     u_tap.instruction(BYPASS);
     check_released("EXTEST left by BYPASS");
 
+    // PRELOAD and EXTEST through Pause-DR, left through Pause-IR
+    u_tap.instruction(SAMPLE);
+    pattern = extest_pattern();
+    u_tap.dr_scan_paused(51, chain_order(pattern), random_pauses(51, 0), random_range(0, 3), data_out);
+    u_monitor.enabled = 0;
+    u_tap.instruction(EXTEST);
+    #(10.0);
+    check_driven(pattern, "EXTEST after a PRELOAD through Pause-DR");
+    next = extest_pattern();
+    extest_shift(pattern, next, random_pauses(51, 1), random_range(0, 3));
+    extest_leave_paused(next);
+    check_released("EXTEST left through Pause-IR");
+
     // EXTEST left by trst_ni
     u_tap.instruction(SAMPLE);
     pattern = extest_pattern();
@@ -564,12 +658,14 @@ module cic_tb;
     check_counters();
   endtask
 
-  // test mode: the SPI slave takes clk_i as its clock, and while events go out the data lines
-  // carry the chains' ends (the RTL's ties) and the forwarded clocks stop
+  // test mode: the SPI slave takes clk_i as its clock, and while events go out the forwarded
+  // clocks stop
   task automatic check_test_mode();
     logic [15:0] read_back;
     logic [7:0] command;
     logic [7:0] lines_seen;
+    int fe_stopped;
+    int dclk_stopped;
     realtime give_up;
 
     u_monitor.enabled = 0;
@@ -604,22 +700,30 @@ module cic_tb;
     single_trigger(u_frontend.machine_edge + 6, 0, 0);
     single_trigger(u_frontend.machine_edge + 600, 0, 1);
     lines_seen = '0;
+    fe_stopped = 0;
+    dclk_stopped = 0;
     give_up = $realtime + 80000.0;
     while (lines_seen !== 8'hFF && $realtime < give_up) begin
       @(posedge clk);
       #(1.0);
       if ((dout & ~lines_seen) !== 8'h00) begin
         lines_seen = lines_seen | dout;
+        fe_stopped += fe_clk === 1'b1;
+        dclk_stopped += dclk === 1'b1;
         test_mode = 1'b1;
         #(1.0);
-        if (dout !== 8'h00 || fe_clk !== 1'b0 || dclk !== 1'b0)
-          fail($sformatf("test mode: dout_o %h, fe_clk_o %b, dclk_o %b, expected all low", dout, fe_clk, dclk));
+        // dout_o is left alone: in test mode it carries the chains' ends, tied low in the RTL but
+        // live flops in a stitched netlist
+        if (fe_clk !== 1'b0 || dclk !== 1'b0)
+          fail($sformatf("test mode: fe_clk_o %b and dclk_o %b, expected both low", fe_clk, dclk));
         #(1.0);
         test_mode = 1'b0;
       end
     end
     if (lines_seen !== 8'hFF)
       fail($sformatf("testbench: lines %b never high for the test-mode check", ~lines_seen));
+    if (fe_stopped == 0 || dclk_stopped == 0)
+      fail("testbench: test mode never came while fe_clk_o or dclk_o was high");
 
     wait_drained(1.0e5);
     assert_reset();
@@ -696,6 +800,10 @@ module cic_tb;
                      u_receiver.history[best_first + best_count].number));
       $display("FIGURE event_cycles %0.1f", (u_receiver.history[best_first + best_count].trailer_time
                                             - u_receiver.history[best_first].trailer_time) / period / best_count);
+
+      // the same span is the power window of sustained readout
+      $display("FIGURE workload_start_ns %0d", longint'($ceil(u_receiver.history[best_first].trailer_time)));
+      $display("FIGURE workload_end_ns %0d", longint'($floor(u_receiver.history[best_first + best_count].trailer_time)));
     end
 
     // the activity run must also spend most of its time out of reset
@@ -703,7 +811,7 @@ module cic_tb;
       #(reset_low * 2.0 - $realtime + 1000.0);
   endtask
 
-  task automatic run_clusters();
+  task automatic run_two_cases();
     power_up();
     play_case(0);
     wait_drained(case_span(0));
@@ -789,6 +897,7 @@ module cic_tb;
     u_tap.check_length(BIST_STATUS, 3, "BIST_STATUS");
     u_tap.check_length(BIST_SELECT, 4, "BIST_SELECT");
     u_tap.check_length(BIST_RESULT, 78, "BIST_RESULT");
+    test_pauses();
     u_tap.instruction(BIST_STATUS);
     u_tap.read_status(status);
     if (status != 3'b000)
@@ -1147,6 +1256,7 @@ module cic_tb;
     case (test_name)
       "workload", "random", "bursts", "overflow", "bist": case_names.push_back(test_name);
       "clusters": case_names = '{"clusters", "edges"};
+      "pressure": case_names = '{"readers", "labels"};
       "tap": case_names.push_back("edges");
       "resets": case_names = '{"smoke", "edges"};
       "smoke": case_names.push_back("smoke");
@@ -1181,7 +1291,7 @@ module cic_tb;
       case (test_name)
         "workload": run_workload();
         "random", "bursts", "overflow": run_case_test();
-        "clusters": run_clusters();
+        "clusters", "pressure": run_two_cases();
         "bist": run_bist_test();
         "spi": run_spi();
         "tap": run_tap();
