@@ -27,6 +27,8 @@ module clock_reset (
   logic divided;
   logic cs_high;
   logic spi_release_q;
+  logic spi_sync_rst_n;
+  logic spi_released;
 
   // release of rst_ni
   // test mode holds the synchronizers' own reset inactive too, so they shift on the chains
@@ -103,6 +105,19 @@ module clock_reset (
     end
   end
 
-  assign spi_rst_no = spi_release_q | test_mode_i;
+  // spi_cs_ni reaches the core clock two cycles late, so spi_release_q can rise after a frame has begun,
+  // even after its first spi_sclk_i edge, which may follow spi_cs_ni by only 10 ns. The SPI domain
+  // therefore takes the release through a synchronizer on its own clock, at the second or third rising
+  // edge of such a frame, and the slave counts bits from the chip select alone.
+  assign spi_sync_rst_n = spi_release_q | test_mode_i;
+
+  sync_2ff u_spi_release_sync (
+    .clk_i (spi_clk_o),
+    .rst_ni(spi_sync_rst_n),
+    .d_i   (1'b1),
+    .q_o   (spi_released)
+  );
+
+  assign spi_rst_no = spi_released | test_mode_i;
 
 endmodule

@@ -13,6 +13,7 @@ module spi_slave (
 );
 
   logic        frame_rst_n;
+  logic        select_rst_n;
   logic [5:0]  count_q;
   logic [14:0] shift_q;
   logic [7:0]  command_q;
@@ -25,8 +26,13 @@ module spi_slave (
   assign frame_rst_n = rst_ni & ~spi_cs_ni;
 
   // bit count, stops after the 32nd bit
-  always_ff @(posedge spi_clk_i or negedge frame_rst_n) begin
-    if (!frame_rst_n) begin
+  // rst_ni can end at the second or third rising edge of the first frame after reset, so the count is
+  // cleared by the chip select alone and starts with the frame's first bit. The first access is taken
+  // at bit 8, after rst_ni has ended.
+  assign select_rst_n = ~spi_cs_ni;
+
+  always_ff @(posedge spi_clk_i or negedge select_rst_n) begin
+    if (!select_rst_n) begin
       count_q <= '0;
     end else if (count_q != 6'd32) begin
       count_q <= count_q + 6'd1;

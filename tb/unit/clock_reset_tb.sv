@@ -14,6 +14,7 @@ module clock_reset_tb;
   logic core_rst_n;
   logic link_rst_n;
   logic spi_rst_n;
+  logic spi_release;
 
   always #(PERIOD / 2) clk = ~clk;
 
@@ -31,6 +32,9 @@ module clock_reset_tb;
     .link_rst_no(link_rst_n),
     .spi_rst_no (spi_rst_n)
   );
+
+  // core side of the SPI release, ahead of the synchronizer on spi_sclk_i
+  assign spi_release = u_dut.spi_release_q;
 
   int passed = 0;
   int failed = 0;
@@ -155,6 +159,17 @@ module clock_reset_tb;
     end
   endtask
 
+  // the SPI domain leaves reset at the second rising edge of spi_sclk_i after the core side
+  task automatic spi_edges(input string what);
+    check(!spi_rst_n, {what, ": SPI domain waits for spi_sclk_i"});
+    #20ns sclk = 1'b1;
+    #1ns check(!spi_rst_n, {what, ": SPI domain in reset after one spi_sclk_i edge"});
+    #49ns sclk = 1'b0;
+    #50ns sclk = 1'b1;
+    #1ns check(spi_rst_n, {what, ": SPI domain released at the second spi_sclk_i edge"});
+    #49ns sclk = 1'b0;
+  endtask
+
   // reset asserted at a given offset into a link period
   task automatic reset_trial(input realtime offset, input int hold_cycles, input int machine_phase, input string what);
     @(posedge fe_clk);
@@ -183,7 +198,8 @@ module clock_reset_tb;
     join_none
     release_at_machine_edge(1);
     check_release("power-up");
-    check(spi_rst_n, "SPI domain released with spi_cs_ni high");
+    check(spi_release, "SPI release with spi_cs_ni high");
+    spi_edges("power-up");
 
     // reset asserted at 1 ns steps across one link period, with random length
     for (int step = 0; step < 25; step++) begin
@@ -213,13 +229,14 @@ module clock_reset_tb;
         check_release("frame across the release");
       end
     join
-    check(!spi_rst_n, "SPI domain held while spi_cs_ni is low");
+    check(!spi_release && !spi_rst_n, "SPI domain held while spi_cs_ni is low");
     #1ns check(spi_clk === sclk, "spi_clk_o follows spi_sclk_i");
     #37ns cs_n = 1'b1;
     repeat (2) @(posedge clk);
-    #1ns check(!spi_rst_n, "SPI domain not released before spi_cs_ni is synchronized");
+    #1ns check(!spi_release, "SPI domain not released before spi_cs_ni is synchronized");
     repeat (2) @(posedge clk);
-    #1ns check(spi_rst_n, "SPI domain released once spi_cs_ni is high");
+    #1ns check(spi_release, "SPI domain released once spi_cs_ni is high");
+    spi_edges("frame across the release");
 
     // SPI domain is asserted with rst_ni and not released by the core alone
     @(posedge clk);
@@ -229,10 +246,11 @@ module clock_reset_tb;
     release_at_machine_edge(0);
     check_release("core released, spi_cs_ni low");
     repeat (50) @(posedge clk);
-    check(!spi_rst_n, "SPI domain still in reset");
+    check(!spi_release && !spi_rst_n, "SPI domain still in reset");
     #1ns cs_n = 1'b1;
     repeat (4) @(posedge clk);
-    #1ns check(spi_rst_n, "SPI domain released after spi_cs_ni rose");
+    #1ns check(spi_release, "SPI domain released after spi_cs_ni rose");
+    spi_edges("spi_cs_ni low at the release");
 
     // test mode: clocks from clk_i, resets held inactive
     width_checks = 1'b0;

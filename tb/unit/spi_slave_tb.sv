@@ -124,11 +124,13 @@ module spi_slave_tb;
   end
 
   // host, mode 0, most significant bit first
+  realtime cs_setup = HALF_BIT;
+
   task automatic frame(input logic [63:0] word, input int bits, output logic [15:0] received);
     received = '0;
     cs_n = 1'b0;
     mosi = bits > 32 ? word[63] : word[31];
-    #(HALF_BIT);
+    #(cs_setup);
     for (int index = 0; index < bits; index++) begin
       bit_number = index + 1;
       data_bits = index >= 16 && index < 32;
@@ -199,7 +201,7 @@ module spi_slave_tb;
     #1ps rst_n = 1'b0;
     repeat (10) @(posedge clk);
     #(PERIOD - 2ns) rst_n = 1'b1;
-    wait (spi_rst_n);
+    wait (u_clock_reset.spi_release_q);
 
     // an access right after the SPI domain leaves reset
     #1ns spi_write(7'h01, 16'h1234);
@@ -334,7 +336,7 @@ module spi_slave_tb;
       join
       repeat (10) @(posedge clk);
       #(PERIOD - 2ns) rst_n = 1'b1;
-      wait (spi_rst_n);
+      wait (u_clock_reset.spi_release_q);
       repeat (5) @(posedge clk);
       check(!u_config_regs.write, "no write strobe after the reset");
       expect_register(7'h01, 16'h0000, $sformatf("no replay with reset %0d ns after bit 31", step * 5));
@@ -354,7 +356,7 @@ module spi_slave_tb;
         rst_n = 1'b1;
       end
     join
-    wait (spi_rst_n);
+    wait (u_clock_reset.spi_release_q);
     repeat (5) @(posedge clk);
     check(u_config_regs.scratch_q == 16'h0000, "frame across the release ignored");
     spi_write(7'h01, 16'h6666);
@@ -371,10 +373,40 @@ module spi_slave_tb;
         rst_n = 1'b1;
       end
     join
-    wait (spi_rst_n);
+    wait (u_clock_reset.spi_release_q);
     repeat (5) @(posedge clk);
     check(u_config_regs.scratch_q == 16'h0000 && fe_delay == {8{8'h08}}, "long frame across the release ignored");
     check(wr_toggle == 1'b0 && rd_toggle == 1'b0, "no access from a long frame across the release");
+
+    // Frames that start just after edge R0, with the shortest chip-select setup that the 40 ns
+    // budget leaves (10 ns), must be taken whole or ignored. This read of the unlisted address 0x40
+    // returns zero either way, and taken one bit late it reads ID shifted by one bit (60E0).
+    cs_setup = 10ns;
+    for (int step = 0; step <= 50; step++) begin
+      @(posedge clk);
+      #1ns rst_n = 1'b0;
+      repeat (10) @(posedge clk);
+      #(PERIOD - 2ns) rst_n = 1'b1;
+      #(2ns + step * 1ns);
+      frame({1'b1, 7'h40, 8'h00, 16'h0000}, 32, value);
+      check(value == 16'h0000, $sformatf("read of 40 starting %0d ns after R0 reads %h", step, value));
+      spi_write(7'h01, 16'h0200 + 16'(step));
+      expect_register(7'h01, 16'h0200 + 16'(step), "frame after the first one");
+    end
+
+    // a write whose chip select falls after R0 is taken, and one that falls at R0 may be ignored
+    for (int step = 0; step <= 50; step++) begin
+      @(posedge clk);
+      #1ns rst_n = 1'b0;
+      repeat (10) @(posedge clk);
+      #(PERIOD - 2ns) rst_n = 1'b1;
+      #(2ns + step * 1ns);
+      spi_write(7'h01, 16'h0300 + 16'(step));
+      spi_read(7'h01, value);
+      check(value == 16'h0300 + 16'(step) || (step == 0 && value == 16'h0000),
+            $sformatf("write starting %0d ns after R0 gives %h", step, value));
+    end
+    cs_setup = HALF_BIT;
 
     check(miso_faults == 0, $sformatf("%0d spi_miso_o faults", miso_faults));
     $display("%0d passed, %0d failed", passed, failed);
