@@ -1,3 +1,5 @@
+set core_period [get_property [get_clocks core_clk] period]
+
 # margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -20,16 +22,10 @@ set_output_delay 0.0 -min -clock tck -clock_fall [get_ports tdo_o]
 set_max_delay 100.0 -ignore_clock_latency -from [get_ports trst_ni]
 set_false_path -hold -from [get_ports trst_ni]
 
-# rst_ni is asynchronous and reaches only the reset synchronizers and its boundary-scan cell,
-# so its paths are bounded to one core clock period
-set core_period [get_property [get_clocks core_clk] period]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ni]
-set_false_path -hold -from [get_ports rst_ni]
-
 # boundary scan
 # the register samples its pads at capture-dr whatever their own clocks do,
 # so each path from a pad is bounded to one tck period
-set sampled [get_ports {clk_i trig_i link_i[*] spi_sclk_i spi_cs_ni spi_mosi_i scan_en_i test_mode_i}]
+set sampled [get_ports {clk_i rst_ni trig_i link_i[*] spi_sclk_i spi_cs_ni spi_mosi_i scan_en_i test_mode_i}]
 set_max_delay 100.0 -ignore_clock_latency -from $sampled -to [get_clocks tck]
 set_false_path -hold -from $sampled -to [get_clocks tck]
 

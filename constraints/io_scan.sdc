@@ -1,5 +1,5 @@
 # tester
-set tester_inputs [get_ports {trig_i link_i[*] spi_sclk_i spi_cs_ni spi_mosi_i}]
+set tester_inputs [get_ports {rst_ni trig_i link_i[*] spi_sclk_i spi_cs_ni spi_mosi_i}]
 set_input_delay 16.0 -max -clock core_clk $tester_inputs
 set_input_delay 2.0 -min -clock core_clk $tester_inputs
 

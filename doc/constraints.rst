@@ -74,6 +74,41 @@ Sign-off propagates all clocks. Before the tree is built the timer gives the
 forwarded clocks no latency, so the flow's reports show ``dout_o`` about
 1.7 ns short until clocks are propagated.
 
+Forwarded clock latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+fe_clk and dout_clk are defined on their output ports, so each carries the
+whole path from the ``clk_i`` pin: the clock pad, the tree, the divider or
+framer register, the boundary-scan multiplexer and the output pad with its
+5 pF load. No latency is set in the SDC. The timer finds it by propagating
+the clocks, and the budgets of the link inputs and the output lines count
+from the forwarded clock's edge at its pin. The routed chip before the SPI
+reset change gave these latencies in func, in ns from the ``clk_i`` pin:
+
+========================================== ======== ========= ========
+Clock                                      slow     typical   fast
+========================================== ======== ========= ========
+fe_clk at ``fe_clk_o``                     9.61     5.87      3.92
+dout_clk at ``dclk_o``                     8.06     4.94      3.33
+link_clk at the test mux                   4.74     2.94      1.91
+link_clk, mean at its registers            5.26     3.33      2.22
+core_clk, mean at its registers            2.68     1.73      1.18
+========================================== ======== ========= ========
+
+The front ends launch the link lines from ``fe_clk_o`` as they receive it, so
+the link budget follows the forwarded latency, and the port registers
+capture on link_clk, whose latency is about half as large. Of the 12 ns that
+the interface leaves at the pins, the difference, 4.35 ns at the slow
+corner, is used before the capturing edge, and the rest is left to the pad
+and its wire. For hold the forwarded latency adds margin: 3.92 - 2.22 =
+1.70 ns at the fast corner, on top of the 2 ns of the interface.
+
+``dout_o`` and ``dclk_o`` leave through the same kind of register, the same
+boundary-scan multiplexer and the same pad, and their budget counts from
+``dclk_o`` at its pin. The common part of the latency therefore cancels, and
+only the difference between the line's path and the ``dclk_o`` path counts
+against the 3.333 ns of setup and 4.167 ns of hold.
+
 Margins and board
 -----------------
 
@@ -101,6 +136,7 @@ its output pin.
 =========================== ============= ================= ========= ========
 Ports                       Modes         Clock and edge    Min, max  Chip has
 =========================== ============= ================= ========= ========
+``rst_ni``                  func, bist    core_clk rise     2, 6.333  2
 ``trig_i``, ``link_i``      func, bist    fe_clk rise       2, 13     12
 ``dout_o``                  func, bist    dout_clk both     0, 5      3.333
 ``spi_cs_ni``,              func, bist    spi_clk fall      0, 40     10
@@ -108,7 +144,8 @@ Ports                       Modes         Clock and edge    Min, max  Chip has
 ``spi_miso_o``              func, bist    spi_clk rise      0, 40     10
 ``tms_i``, ``tdi_i``        all           tck fall          0, 45     5
 ``tdo_o``                   all           tck fall          0, 45     55
-``trig_i``, ``link_i``,     scan          core_clk rise     2, 16     24
+``rst_ni``, ``trig_i``,     scan          core_clk rise     2, 16     24
+``link_i``,
 ``spi_sclk_i``,
 ``spi_cs_ni``,
 ``spi_mosi_i``
@@ -118,7 +155,14 @@ Ports                       Modes         Clock and edge    Min, max  Chip has
 =========================== ============= ================= ========= ========
 
 The last column is the time left to the chip, in ns, from the launching edge
-at its pin to the capturing edge. The link inputs change 2 to 13 ns after the
+at its pin to the capturing edge. The release of ``rst_ni`` comes 2 ns after
+the ``clk_i`` edge before R0 at the earliest and 2 ns before R0 at the
+latest, as the interface chapter requires under "Clocks and link timing", so
+it is an input of core_clk with a maximum delay of one period less 2 ns.
+Its assertion is asynchronous. The timer checks it like the release, but no
+register depends on it: it clears the reset synchronizers at once, and the
+release sample in the clock and reset unit aligns the divider only on a
+rising edge. The link inputs change 2 to 13 ns after the
 ``fe_clk_o`` edge and are sampled at the next link edge, 25 ns later. The
 output lines change at each edge of the link clock and each ``dclk_o`` edge
 comes one core period after a change, so 8.333 - 5 = 3.333 ns are left for
@@ -133,8 +177,9 @@ the 40 ns scan clock and strobes outputs 16 ns before the next one.
 ``spi_miso_o`` changes on the falling edge in test mode as well and is
 strobed 16 ns before the next falling edge.
 
-``rst_ni`` and ``trst_ni`` are asynchronous and have no input delay. The
-forwarded clock ports have no output delay in func and bist.
+``trst_ni`` is asynchronous and has no input delay. The forwarded clock ports
+have no output delay in func and bist, because they are the references of
+the link and output budgets (see Forwarded clock latency).
 ``scan_en_i`` and ``test_mode_i`` are held in every mode.
 
 Exceptions
@@ -164,9 +209,6 @@ max delay of one capturing       all           SPI writes and reads and the
 period between core_clk or                     BIST request and results cross
 link_clk and spi_clk or tck, and               by a synchronized toggle or level
 from spi_clk to tck, hold cut                  with the data held
-max delay of one core period     all           asynchronous, reaches only the
-from ``rst_ni``, hold cut                      reset synchronizers and its
-                                               boundary-scan cell
 max delay 100 ns from            all           asynchronous, resets only the
 ``trst_ni``, hold cut                          TAP and the boundary-scan
                                                register
@@ -258,11 +300,13 @@ against a built tree need a placed and routed layout and were not run.
 Open points
 -----------
 
-In the scan modes ``fe_clk_o`` and ``dclk_o`` are driven by the divider and
-framer registers of both clock edges, so no single strobe time serves them,
-and they miss the 16 ns output budget by several nanoseconds. Holding both
-low in test mode makes them constant there and removes the failure.
-
-The interface chapter requires the release of ``rst_ni`` to meet the setup
-and hold of a ``clk_i`` edge but gives no window, so ``rst_ni`` is bounded as
-an asynchronous input here.
+``trig_i`` is timed like the link lines, from the ``fe_clk_o`` edge at its
+pin, but the interface has it change 2 to 13 ns after a machine clock edge,
+and the machine clock comes with ``clk_i`` from the link chip, not from
+``fe_clk_o``. Measured from the ``clk_i`` pin, ``trig_i`` can therefore
+arrive up to the forwarded latency earlier than timed, 3.92 ns at the fast
+corner. The worst hold slack of any link or trigger input in func is 3.75 ns
+there (the trigger's own was not read), so the trigger's hold may be short
+by up to 0.17 ns, while its setup gains up to 9.61 ns. Timing it against core_clk at the
+``clk_i`` pin needs a multicycle of three core periods to the link-clock
+trigger register, and was not done here.

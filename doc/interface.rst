@@ -37,6 +37,13 @@ Port             Dir   Side   Function
 In test mode chain c enters at ``link_i[4c]`` and leaves at ``dout_o[c]``.
 ``scan_en_i`` and ``test_mode_i`` must be low in functional use.
 
+In test mode ``clk_i`` is the scan clock, at 40 ns or longer. The tester
+drives the inputs, ``rst_ni`` included, 2 to 16 ns after a rising edge of
+``clk_i`` and strobes ``dout_o`` 16 ns before the next rising edge.
+``spi_miso_o`` comes from a register on the falling edge of ``clk_i`` in test
+mode too, so it changes after a falling edge and is strobed 16 ns before the
+next falling edge.
+
 Clocks and link timing
 ----------------------
 
@@ -50,9 +57,11 @@ end of reset.
 The release of ``rst_ni`` must be synchronous to the machine clock. It must
 meet the setup and hold of the ``clk_i`` rising edge that coincides with a
 machine clock rising edge. Call that edge R0, the first ``clk_i`` rising edge
-that samples ``rst_ni`` high. The first link edge after the reset is R0+3,
-the next machine clock edge, and every third ``clk_i`` edge after it is a
-link edge. So every link edge falls on a machine clock rising edge, and
+that samples ``rst_ni`` high. At the pins, ``rst_ni`` must rise no earlier
+than 2 ns after the ``clk_i`` rising edge before R0 and no later than 2 ns
+before R0. Its assertion may come at any time. The first link edge after the
+reset is R0+3, the next machine clock edge, and every third ``clk_i`` edge
+after it is a link edge. So every link edge falls on a machine clock rising edge, and
 ``trig_i`` and ``link_i`` (which change 2 to 13 ns after a machine clock edge)
 are sampled away from their transitions. The first trigger may come at R0+3.
 
@@ -234,7 +243,11 @@ returns on ``spi_miso_o`` the register value taken after the address byte.
 frame that ends early is discarded, and bits after the 32nd are ignored.
 Writes to read-only registers and accesses to unlisted addresses are ignored,
 and such reads return zero. After ``rst_ni`` the slave ignores ``spi_sclk_i``
-until it has seen ``spi_cs_ni`` high.
+until it has seen ``spi_cs_ni`` high. A frame whose chip select falls before
+R0 is therefore ignored, and a frame whose chip select falls after R0 is
+taken, also with the shortest chip-select setup that the 40 ns budget leaves
+(10 ns before the first rising edge). A frame that starts at R0 itself is
+taken whole or ignored, never in part.
 
 ======= ================== ==== ======= =====================================
 Address Register           Type Reset   Content

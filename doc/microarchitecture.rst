@@ -21,9 +21,14 @@ Clocks and resets
 * ``core_rst_no``, ``link_rst_no`` and ``spi_rst_no`` assert with ``rst_ni``.
   ``core_rst_no`` and ``link_rst_no`` are released together, just after
   R0+1, by the core-clock synchronizer (the link clock is still low then).
-  The SPI domain is released at the first ``clk_i`` edge after that at which
-  the synchronized ``spi_cs_ni`` is high, so a frame in progress at the end
-  of reset is ignored. In test mode all three are held inactive.
+  The core side of the SPI release is set at the first ``clk_i`` edge after
+  that at which the synchronized ``spi_cs_ni`` is high, so a frame in
+  progress at the end of reset is ignored. ``spi_rst_no`` follows it through
+  a synchronizer on ``spi_sclk_i``, at the second rising edge after it. That
+  edge can lie inside the first frame, whose chip select may fall after the
+  synchronized one was read, so the slave counts bits from ``spi_cs_ni``
+  alone and takes nothing before bit 8. In test mode all three are held
+  inactive.
 
 Link receiver and event control
 -------------------------------
