@@ -15,8 +15,14 @@ check_constraints func $out/func.setup.rpt
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # repair and legal placement
+# The repair may hand the loads of one tie cell to a neighbouring tie, and did so with two
+# scan exit ties, whose nets the stitch then joins to two different chains. They are kept
+# through the repair, and the stitch removes them.
+set scan_ties [get_cells *u_scan_out_mux.u_scan_tie]
+set_dont_touch $scan_ties
 estimate_parasitics -placement
 repair_design
+unset_dont_touch $scan_ties
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt
 
