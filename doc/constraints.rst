@@ -297,6 +297,12 @@ SDC, of unconstrained paths and crossings, and of the exceptions' reasons and
 coverage. Slack, clock trees, pad electrical limits and the pin budgets
 against a built tree need a placed and routed layout and were not run.
 
+On the routed chip before the SPI reset change, the sign-off command's sdc,
+constrained and exceptions checks pass in all four modes with the present
+files (``runs/signoff_logic.rst``). ``rst_ni`` meets its window with 0.53 ns
+of setup and 1.26 ns of hold at the slow corner, and 0.93 ns and 1.57 ns at
+the fast one.
+
 Open points
 -----------
 
