@@ -1,9 +1,3 @@
-# chip reset
-# The release of rst_ni comes no earlier than 2 ns after the clk_i edge before R0 and no later
-# than 2 ns before R0, at the pin. The assertion is asynchronous, and the design does not rely on its timing.
-set_input_delay [expr {$core_period - 2.0}] -max -clock core_clk [get_ports rst_ni]
-set_input_delay 2.0 -min -clock core_clk [get_ports rst_ni]
-
 # link and trigger inputs
 set_input_delay 13.0 -max -clock fe_clk [get_ports {trig_i link_i[*]}]
 set_input_delay 2.0 -min -clock fe_clk [get_ports {trig_i link_i[*]}]

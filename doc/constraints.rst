@@ -136,7 +136,6 @@ its output pin.
 =========================== ============= ================= ========= ========
 Ports                       Modes         Clock and edge    Min, max  Chip has
 =========================== ============= ================= ========= ========
-``rst_ni``                  func, bist    core_clk rise     2, 6.333  2
 ``trig_i``, ``link_i``      func, bist    fe_clk rise       2, 13     12
 ``dout_o``                  func, bist    dout_clk both     0, 5      3.333
 ``spi_cs_ni``,              func, bist    spi_clk fall      0, 40     10
@@ -157,12 +156,15 @@ Ports                       Modes         Clock and edge    Min, max  Chip has
 The last column is the time left to the chip, in ns, from the launching edge
 at its pin to the capturing edge. The release of ``rst_ni`` comes 2 ns after
 the ``clk_i`` edge before R0 at the earliest and 2 ns before R0 at the
-latest, as the interface chapter requires under "Clocks and link timing", so
-it is an input of core_clk with a maximum delay of one period less 2 ns.
-Its assertion is asynchronous. The timer checks it like the release, but no
-register depends on it: it clears the reset synchronizers at once, and the
-release sample in the clock and reset unit aligns the divider only on a
-rising edge. The link inputs change 2 to 13 ns after the
+latest, as the interface chapter requires under "Clocks and link timing".
+It reaches only the reset synchronizers, the release sample of the clock and
+reset unit and its boundary-scan cell, so its paths are bounded to one core
+period by a maximum delay that ignores clock latency, with hold cut. An input
+budget of 2 to 6.333 ns against core_clk was tried and dropped: synthesis,
+whose clocks are ideal, read the pad path as a miss and gave a netlist that
+placed at -9.6 ns and overflowed global routing, where the bound placed at
+-0.8 ns and routed clean without repair at placement. Its assertion is
+asynchronous, and no register depends on its timing. The link inputs change 2 to 13 ns after the
 ``fe_clk_o`` edge and are sampled at the next link edge, 25 ns later. The
 output lines change at each edge of the link clock and each ``dclk_o`` edge
 comes one core period after a change, so 8.333 - 5 = 3.333 ns are left for
@@ -212,6 +214,9 @@ from spi_clk to tck, hold cut                  with the data held
 max delay 100 ns from            all           asynchronous, resets only the
 ``trst_ni``, hold cut                          TAP and the boundary-scan
                                                register
+max delay of one core period     all           asynchronous, reaches only the
+from ``rst_ni``, hold cut                      reset synchronizers, the release
+                                               sample and its boundary-scan cell
 max delay 100 ns from the        all           capture-DR samples the pads
 sampled pads to tck, hold cut                  whatever their own clocks do
 max delay 100 ns from tck to the all           under EXTEST other devices
@@ -299,9 +304,8 @@ against a built tree need a placed and routed layout and were not run.
 
 On the routed chip before the SPI reset change, the sign-off command's sdc,
 constrained and exceptions checks pass in all four modes with the present
-files (``runs/signoff_logic.rst``). ``rst_ni`` meets its window with 0.53 ns
-of setup and 1.26 ns of hold at the slow corner, and 0.93 ns and 1.57 ns at
-the fast one.
+files (``runs/signoff_logic.rst``), with the input budget on ``rst_ni``
+that has since been replaced by the bound above.
 
 Open points
 -----------

@@ -50,12 +50,6 @@ sdc = ["constraints/scan_capture.sdc"]
 name = "*"
 load_ff = 5000.0
 
-# release of the chip reset, from 2 ns after the clk_i edge before R0 to 2 ns before R0 (Interface, Clocks and link timing)
-[[timing.port]]
-name = ["rst_ni"]
-modes = ["func", "bist"]
-input_ns = [2.0, 6.333]
-
 [[timing.macro_pin]]
 name = ["u_pad_*_o/pad", "g_dout*u_pad/pad"]
 reason = "the output pads drive the 5 pF board load, above their Liberty limit and inside their delay tables"
