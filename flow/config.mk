@@ -89,9 +89,6 @@ export PLACE_SEED = 1
 export PLACE_UTILIZATION_MAX = 0.62
 # ideal clocks at placement, so setup is repaired without margin
 export PLACE_SETUP_MARGIN = 0
-# dout_clk at dclk_o trails the launch of dout_o by 4.1 ns after the tree
-export FORWARDED_CLOCKS = fe_clk dout_clk
-export FORWARDED_CLOCK_LATENCY = 3.8
 export DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # clock tree and timing repair

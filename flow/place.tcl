@@ -5,12 +5,12 @@ read_db [file join [stage_dir power] $::env(TOP).odb]
 set out [stage_dir place]
 
 read_constraints func
-estimate_forwarded_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 check_constraints func $out/func.setup.rpt
+release_port_paths
 
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)

@@ -49,15 +49,13 @@ proc read_constraints {mode args} {
   }
 }
 
-# Before the tree the forwarded clocks would reach their pins with no delay,
-# while their data crosses a register and an output pad, so they are given
-# the latency that the clock pad's path adds over the launching register's.
-# The test modes drive those pins as plain outputs and define no such clock.
-proc estimate_forwarded_clocks {} {
-  set clocks [get_clocks -quiet $::env(FORWARDED_CLOCKS)]
-  if {[llength $clocks]} {
-    set_clock_latency -source $::env(FORWARDED_CLOCK_LATENCY) $clocks
-  }
+# Before the tree every clock reaches its registers with no insertion delay,
+# while port budgets count from the clock pins, so port paths read short by
+# that delay. Until the tree is built, repair and reports take register paths
+# only, and the port paths are repaired from the tree on.
+proc release_port_paths {} {
+  set_false_path -from [all_inputs -no_clocks]
+  set_false_path -to [all_outputs]
 }
 
 # An endpoint or port counts as constrained where a path is timed to or from
