@@ -79,6 +79,12 @@ export RAIL_WIDTH = 0.44
 export MACRO_STRAP_WIDTH = 2.2
 export MACRO_STRAP_PITCH = 20
 export MACRO_STRAP_OFFSET = 5
+# Each pad strap is sized for the whole rail at 1.25 times the heaviest workload
+# (about 100 mW at 1.2 V), so that one pad alone can feed the core. TopMetal
+# wider than 30 um needs slits, and lines wider than 5 um keep 5 um apart.
+export PAD_STRAP_CURRENT = 104
+export PAD_STRAP_WIDTH = 30
+export PAD_STRAP_SPACING = 5
 
 # placement
 export MIN_ROUTING_LAYER = Metal2

@@ -102,3 +102,106 @@ proc check_supply_pins {} {
     error "[llength $open] supply pins are not connected, such as [lrange $open 0 9]"
   }
 }
+
+# A pad feeds a rail when its pin of that rail reaches the pad's outer edge,
+# where the bond pad sits. The other pads only carry the rails along the ring.
+proc supply_pad_pins {net_name} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isPad]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] eq $net_name && [[[$iterm getMTerm] getBBox] yMin] == 0} {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return $iterms
+}
+
+proc pad_side {inst} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  if {[$box yMax] <= [$core yMin]} {
+    return south
+  } elseif {[$box yMin] >= [$core yMax]} {
+    return north
+  } elseif {[$box xMax] <= [$core xMin]} {
+    return west
+  } elseif {[$box xMin] >= [$core xMax]} {
+    return east
+  }
+  error "pad [$inst getName] lies over the core"
+}
+
+# A box in the frame of a pad on the given side: the first pair runs along the
+# pad edge, the second grows toward the core.
+proc to_pad_frame {side x0 y0 x1 y1} {
+  switch $side {
+    south { return [list $x0 $x1 $y0 $y1] }
+    north { return [list $x0 $x1 [expr {-$y1}] [expr {-$y0}]] }
+    west  { return [list $y0 $y1 $x0 $x1] }
+    east  { return [list $y0 $y1 [expr {-$x1}] [expr {-$x0}]] }
+  }
+}
+
+proc from_pad_frame {side along0 along1 depth0 depth1} {
+  switch $side {
+    south { return [list $along0 $depth0 $along1 $depth1] }
+    north { return [list $along0 [expr {-$depth1}] $along1 [expr {-$depth0}]] }
+    west  { return [list $depth0 $along0 $depth1 $along1] }
+    east  { return [list [expr {-$depth1}] $along0 [expr {-$depth0}] $along1] }
+  }
+}
+
+# pin shapes of an instance terminal on the die, as layer and box
+proc pin_shapes {iterm} {
+  set shapes {}
+  set transform [[$iterm getInst] getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set box [$geometry getBox]
+      $transform apply $box
+      lappend shapes [list [[$geometry getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+# Special wires of a net between a pad and the core edge, as layer, box, shape
+# type and owner. A via gives a box on each of its two metal layers, with the
+# same owner.
+proc gap_shapes {net inst} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  switch [pad_side $inst] {
+    south { set window [list [$box xMin] [$box yMin] [$box xMax] [$core yMin]] }
+    north { set window [list [$box xMin] [$core yMax] [$box xMax] [$box yMax]] }
+    west  { set window [list [$box xMin] [$box yMin] [$core xMin] [$box yMax]] }
+    east  { set window [list [$core xMax] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+  lassign $window x0 y0 x1 y1
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMax] < $x0 || [$sbox xMin] > $x1 || [$sbox yMax] < $y0 || [$sbox yMin] > $y1} {
+        continue
+      }
+      set type [$sbox getWireShapeType]
+      if {![$sbox isVia]} {
+        lappend shapes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $type $sbox]
+        continue
+      }
+      foreach shape [$sbox getViaBoxes] {
+        set layer [$shape getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          set via_box [$shape getBox]
+          lappend shapes [list [$layer getName] [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax] $type $sbox]
+        }
+      }
+    }
+  }
+  return $shapes
+}
