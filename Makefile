@@ -83,7 +83,7 @@ $(BUILD_DIR)/power/inputs.sha: $(SCAN_DB) FORCE
 $(POWER_DB): $(BUILD_DIR)/power/inputs.sha
 	$(call run_layout,power)
 
-$(BUILD_DIR)/place/inputs.sha: $(POWER_DB) FORCE
+$(BUILD_DIR)/place/inputs.sha: $(POWER_DB) $(BUILD_DIR)/power/pad_supply.rpt FORCE
 	$(call stamp,$(POWER_DB) flow/place.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS))
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha
@@ -134,7 +134,7 @@ $(FINAL_NETLIST) $(FINAL_DIR)/$(TOP).def: $(FINAL_GDS)
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
-power: $(POWER_DB)
+power: $(POWER_DB) $(BUILD_DIR)/power/pad_supply.rpt
 place: $(PLACE_DB)
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
@@ -146,7 +146,7 @@ final: $(FINAL_GDS)
 reset-xcheck:
 	$(run_reset_xcheck)
 
-check-floorplan: $(STITCH_DEF)
+check-floorplan: $(STITCH_DEF) $(BUILD_DIR)/power/pad_supply.rpt
 	python3 scripts/check_floorplan.py --def $(STITCH_DEF) --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
 	  --pads $(PAD_LIST) --config flow/config.mk
 
@@ -182,7 +182,7 @@ early: $(STITCH_DEF)
 
 # layout figures that the sign-off command leaves to the project
 include tools/reports.mk
-.PHONY: check-utilization check-hold-buffers check-clocks power-ir check-macro-power
+.PHONY: check-utilization check-hold-buffers check-clocks check-pad-supply power-ir check-macro-power
 
 REPORT_STAGES = floorplan scan power place stitch cts route
 UTILIZATION_STAGE = power
@@ -191,6 +191,12 @@ CLOCK_STAGE = cts
 
 $(BUILD_DIR)/%/area.rpt: $(BUILD_DIR)/%/$(TOP).odb flow/area.tcl
 	$(call run_stage_report,area,$*)
+
+# every supply pad joined to its own ring, before placement starts
+$(BUILD_DIR)/%/pad_supply.rpt: $(BUILD_DIR)/%/$(TOP).odb flow/pad_supply.tcl flow/util.tcl $(PAD_LIST)
+	$(call run_stage_report,pad_supply,$*)
+
+check-pad-supply: $(BUILD_DIR)/power/pad_supply.rpt
 
 $(BUILD_DIR)/%/clocks.slow.rpt $(BUILD_DIR)/%/clocks.fast.rpt: $(BUILD_DIR)/%/$(TOP).odb flow/clocks.tcl $(SDC_FILES)
 	$(call run_stage_report,clocks,$*,slow)
