@@ -125,9 +125,10 @@ proc draw_pad_strap {iterm swire other_net report} {
       dict set pins $layer $frame
     }
   }
+  set spacing [expr {round($::env(PAD_STRAP_SPACING) * $dbu)}]
   set ring {}
   set own {}
-  foreach shape [gap_shapes $net $inst] {
+  foreach shape [gap_shapes $net $inst $spacing] {
     lassign $shape layer x0 y0 x1 y1 type
     set frame [list $layer {*}[to_pad_frame $side $x0 $y0 $x1 $y1]]
     lappend own $frame
@@ -159,12 +160,11 @@ proc draw_pad_strap {iterm swire other_net report} {
       }
     }
   }
-  foreach shape [gap_shapes $other_net $inst] {
+  foreach shape [gap_shapes $other_net $inst $spacing] {
     lassign $shape layer x0 y0 x1 y1
     lappend obstacles [list $layer {*}[to_pad_frame $side $x0 $y0 $x1 $y1]]
   }
 
-  set spacing [expr {round($::env(PAD_STRAP_SPACING) * $dbu)}]
   set best {}
   foreach layer $layers {
     if {[dict exists $pins $layer]} {

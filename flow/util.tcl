@@ -170,17 +170,17 @@ proc pin_shapes {iterm} {
   return $shapes
 }
 
-# Special wires of a net between a pad and the core edge, as layer, box, shape
-# type and owner. A via gives a box on each of its two metal layers, with the
-# same owner.
-proc gap_shapes {net inst} {
+# Special wires of a net between a pad and the core edge, and up to margin
+# beside the pad, as layer, box, shape type and owner. A via gives a box on
+# each of its two metal layers, with the same owner.
+proc gap_shapes {net inst {margin 0}} {
   set core [[ord::get_db_block] getCoreArea]
   set box [$inst getBBox]
   switch [pad_side $inst] {
-    south { set window [list [$box xMin] [$box yMin] [$box xMax] [$core yMin]] }
-    north { set window [list [$box xMin] [$core yMax] [$box xMax] [$box yMax]] }
-    west  { set window [list [$box xMin] [$box yMin] [$core xMin] [$box yMax]] }
-    east  { set window [list [$core xMax] [$box yMin] [$box xMax] [$box yMax]] }
+    south { set window [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$core yMin]] }
+    north { set window [list [expr {[$box xMin] - $margin}] [$core yMax] [expr {[$box xMax] + $margin}] [$box yMax]] }
+    west  { set window [list [$box xMin] [expr {[$box yMin] - $margin}] [$core xMin] [expr {[$box yMax] + $margin}]] }
+    east  { set window [list [$core xMax] [expr {[$box yMin] - $margin}] [$box xMax] [expr {[$box yMax] + $margin}]] }
   }
   lassign $window x0 y0 x1 y1
   set shapes {}
