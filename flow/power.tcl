@@ -234,25 +234,25 @@ proc draw_pad_strap {iterm swire other_net report} {
   set cut_current [expr {[current_density [$cut getName]] * pow([$cut getWidth] / double($dbu), 2)}]
   set cuts_needed [expr {int(ceil(double($::env(PAD_STRAP_CURRENT)) / $cut_current))}]
   odb::dbSBox_create $swire [$tech findLayer $layer] {*}[from_pad_frame $side $along0 $along1 $depth0 $depth1] IOWIRE
-  set source [list $layer $along0 $along1 {*}[lrange $via_pin 2 3]]
   set pad_cuts 0
   if {$via_layer ne ""} {
     set pad_cuts [add_top_via $swire {*}[from_pad_frame $side $along0 $along1 {*}[lrange $via_pin 2 3]] $cuts_needed]
-    set source [list $via_layer $along0 $along1 {*}[lrange $via_pin 2 3]]
   }
   set ring_cuts 0
   if {$ring_layer ne $layer} {
     set ring_cuts [add_top_via $swire {*}[from_pad_frame $side $along0 $along1 $ring_depth0 $ring_depth1] $cuts_needed]
   }
-  lassign [from_pad_frame $side {*}[lrange $source 1 end]] x0 y0 x1 y1
-  puts $report [format "%-12s %-4s %-6s %-10s %6.2f %7.2f %6.2f %5d %5d   %-10s %8.2f %8.2f" \
+
+  # middle of the strap over the pin
+  lassign [from_pad_frame $side $along0 $along1 {*}[lrange $via_pin 2 3]] x0 y0 x1 y1
+  puts $report [format "%-12s %-4s %-6s %-10s %6.2f %7.2f %6.2f %5d %5d %9.2f %9.2f" \
     [$inst getName] [$net getName] $side $layer [expr {$width / double($dbu)}] [expr {($depth1 - $depth0) / double($dbu)}] $needed \
-    $pad_cuts $ring_cuts [lindex $source 0] [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    $pad_cuts $ring_cuts [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
 }
 
 set report [open $out/pad_straps.rpt w]
-puts $report "pad          rail side   layer       width  length   need  cuts  cuts   source     x        y"
-puts $report "                                       um      um     um   pad  ring"
+puts $report "pad          rail side   layer       width  length   need  cuts  cuts  on pin x  on pin y"
+puts $report "                                       um      um     um   pad  ring        um        um"
 foreach {net_name other_name} {VDD VSS VSS VDD} {
   set net [[ord::get_db_block] findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]

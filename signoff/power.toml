@@ -8,23 +8,26 @@ workload = "test=${power_run}"
 from_ns = "${power_run}_start_ns"
 to_ns = "${power_run}_end_ns"
 
-# The core ring does not reach the supply pads yet, so each rail is fed on its
-# ring beside the middle of each of its six pads. The points hold for the die
-# of 2,755.62 um and lie on no wire of another outline.
+# Each rail is fed where the board feeds it, at the rail pin of each of its
+# six supply pads, in the middle of the strap that joins the pin to the ring.
+# The drop analysis feeds a rail on its wires only, so the VSS pads of the east
+# and west sides are fed on their TopMetal2 strap over the pin, across the via
+# that joins the two. The points are those of the power stage's
+# pad_straps.rpt for the die of 2,755.62 um.
 [power.sources]
 VDD = [
-  ["TopMetal2", 1639.0, 341.88],
-  ["TopMetal1", 2413.32, 1221.0],
-  ["TopMetal2", 1953.0, 2413.74],
-  ["TopMetal2", 907.0, 2413.74],
-  ["TopMetal1", 341.88, 1953.0],
-  ["TopMetal1", 341.88, 907.0],
+  ["TopMetal2", 1639.0, 289.0],
+  ["TopMetal2", 2466.0, 1226.98],
+  ["TopMetal2", 1953.0, 2466.0],
+  ["TopMetal2", 907.0, 2466.0],
+  ["TopMetal2", 289.0, 1945.18],
+  ["TopMetal2", 289.0, 924.58],
 ]
 VSS = [
-  ["TopMetal2", 803.0, 353.88],
-  ["TopMetal1", 2401.32, 1848.0],
-  ["TopMetal2", 1430.0, 2401.74],
-  ["TopMetal2", 385.0, 2401.74],
-  ["TopMetal1", 353.88, 1430.0],
-  ["TopMetal1", 353.88, 385.0],
+  ["TopMetal1", 811.18, 309.0],
+  ["TopMetal2", 2446.0, 1831.78],
+  ["TopMetal1", 1415.98, 2446.0],
+  ["TopMetal1", 395.38, 2446.0],
+  ["TopMetal2", 309.0, 1415.98],
+  ["TopMetal2", 309.0, 395.38],
 ]
