@@ -6,11 +6,11 @@ read_db [file join $out $::env(TOP).odb]
 set block [ord::get_db_block]
 
 set channel [open $::env(PAD_LIST)]
-set lines [lrange [split [string trim [read $channel]] "\n"] 1 end]
+set rows [lrange [split [string trim [read $channel]] "\n"] 1 end]
 close $channel
 set listed {}
-foreach line $lines {
-  lassign [split $line "\t"] side position cell signal instance
+foreach row $rows {
+  lassign [split $row "\t"] side position cell signal instance
   if {$signal in {VDD VSS}} {
     dict lappend listed $signal $instance
   }
@@ -88,8 +88,11 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
       }
     }
 
-    set layers [lsort -unique [lmap wire $wires {lindex $wire 0}]]
-    lappend lines [format "%-12s %-4s %-6s %-7s %-7s %d wires on %s" $name $net_name [pad_side $inst] $joined $shorted [llength $wires] [join $layers ", "]]
+    set reached "[llength $wires] wires"
+    if {[llength $wires]} {
+      append reached " on [join [lsort -unique [lmap wire $wires {lindex $wire 0}]] {, }]"
+    }
+    lappend lines [format "%-12s %-4s %-6s %-7s %-7s %s" $name $net_name [pad_side $inst] $joined $shorted $reached]
     if {$joined ne "yes"} {
       lappend faults "$name is not joined to the $net_name ring"
     }
