@@ -19,6 +19,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `pixel_pipeline`_             scan chains        -1.912    -36.7      -0.668                  2,029.86 um, 58.45%   72,409
 `netlist_sims`_               scan chains, BIST
 `layout_checks`_              routing            -0.061    -0.061     -0.026            0     2,029.86 um, 60.69%
+`pad_supply`_                 routing            -0.240    -1.059     0.011             0     2,029.86 um, 58.44%   72,409
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -31,3 +32,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _pixel_pipeline: pixel_pipeline.rst
 .. _netlist_sims: netlist_sims.rst
 .. _layout_checks: layout_checks.rst
+.. _pad_supply: pad_supply.rst
