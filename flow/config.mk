@@ -81,7 +81,8 @@ export MACRO_STRAP_PITCH = 20
 export MACRO_STRAP_OFFSET = 5
 # Each pad strap is sized for the whole rail at 1.25 times the heaviest workload
 # (about 100 mW at 1.2 V), so that one pad alone can feed the core. TopMetal
-# wider than 30 um needs slits, and lines wider than 5 um keep 5 um apart.
+# wider than 30 um needs slits, and the kit asks 5 um between TopMetal2 lines
+# wider than 5 um, which the straps keep on both top metals.
 export PAD_STRAP_CURRENT = 104
 export PAD_STRAP_WIDTH = 30
 export PAD_STRAP_SPACING = 5
