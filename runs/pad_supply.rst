@@ -92,6 +92,12 @@ drop on VDD                  not run       0.344%        0.365% (4.37 mV)
 drop on VSS                  not run       0.457%        0.491% (5.89 mV)
 ============================ ============= ============= ================
 
+The sign-off command's DRC (main and extra rules, 79 minutes at four threads)
+ran on the GDS of the new grid. It finds no width, spacing, enclosure or via
+fault on any layer, the TopMetal layers and TopVia2 included. It fails on the
+global density of Metal2, Metal4, Metal5 and TopMetal2 and on the coverage of
+Metal2 to Metal5 in 800 um windows, since the GDS holds no metal fill yet.
+
 Feeding at the pads adds 0.24 mV on VDD and 0.41 mV on VSS. The analysis
 feeds a rail on wires only, so the east and west VSS pads are fed on their
 strap over the pin, and the via between pin and strap is left out. The
@@ -102,7 +108,7 @@ the pads' own power, so the heaviest strap carries 24% of its rail.
 Not checked
 -----------
 
-The kit's DRC and LVS were not run on a GDS with the straps. The drop at the
+LVS was not run on a GDS with the straps. The drop at the
 sign-off workload's window waits for a bench that prints it, and the drop of
 the old grid was not computed. The current density in the ring itself was
 not checked.
