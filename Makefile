@@ -254,7 +254,8 @@ picture: $(PICTURE_DEF)
 signoff: $(FINAL_GDS)
 	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/cic; status=$$?; \
 	  $(MAKE) netlist-sims; sims=$$?; \
-	  test $$status -eq 0 -a $$sims -eq 0
+	  $(MAKE) -k check-utilization check-hold-buffers check-clocks check-pad-supply; checks=$$?; \
+	  test $$status -eq 0 -a $$sims -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/power \
