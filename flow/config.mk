@@ -40,7 +40,7 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 \
 # floorplan
 export CORE_UTILIZATION = 0.56
 # CORE_SIDE fixes the outline at RTL freeze; empty sizes the core from the netlist
-export CORE_SIDE =
+export CORE_SIDE = 2029.86
 export CORE_MARGIN = 360
 export IO_OFFSET = 140
 export IO_LENGTH = 180
