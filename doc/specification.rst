@@ -136,8 +136,13 @@ lies 140 um inside the die edge (seal ring and bond pads), is 180 um deep, and
 40 um separate it from the core for the core ring and the pad connections,
 which is 360 um on each side. The 360 um is rounded up to 362.88 um, the
 first point on both the site and the row grid, so the die side is the core
-side plus 725.76 um. At the chosen window the core side is 2,003.4 um and the
-die 2,729.16 um, because the netlist is more than twice the planned size.
+side plus 725.76 um.
+
+The RTL is frozen with W = 8. Its netlist has 72,109 cells (62,783 logic
+cells and 11,105 registers), more than twice the planned size, and needs a
+side of 2,027.35 um. The core is therefore 2,029.86 um square (537 rows of
+3.78 um), filled to 55.86% at the first placement, and the die is
+2,755.62 um square. The layout settings hold this outline from the freeze on.
 Twenty 80 um pads take 1,600 um of the 1,800 um of each side.
 
 Data flow from west and north to east. The eight hit-map buffers form one
