@@ -22,6 +22,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `layout_checks`_              routing            -0.061    -0.061     -0.026            0     2,029.86 um, 60.69%
 `signoff_logic`_              sign-off, failed   -0.631    -26.5      -0.203
 `pad_supply`_                 routing            -0.240    -1.059     0.011             0     2,029.86 um, 58.44%   72,409
+`first_pass`_                 sign-off           0.000     0.000      0.163    0        0     2,029.86 um, 55.86%   72,109
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -37,3 +38,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _layout_checks: layout_checks.rst
 .. _signoff_logic: signoff_logic.rst
 .. _pad_supply: pad_supply.rst
+.. _first_pass: first_pass.rst
