@@ -98,8 +98,8 @@ slack                     fail, setup -0.631 ns,        unchanged
 ========================= ============================= =============================
 
 After the RTL change the bench passed (``--only lock,design,bench``: design
-14 of 14, bench 15 of 15; lock had no ``../shared/lock`` to compare and was
-not applicable), as did the four-state reset check, synthesis, the stitch,
+14 of 14, bench 15 of 15; lock found no locked limits to compare in that
+checkout and was not applicable), as did the four-state reset check, synthesis, the stitch,
 the floorplan and scan checks (16 lockup latches on this stitch), the scan
 shift through all eight chains (25 of 25) and the equivalence of the stitched
 netlist with the RTL. The placement repair had put the exits of chains 1 and 2
