@@ -27,6 +27,7 @@ SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
 LAYOUT_SCRIPTS = flow/util.tcl flow/forwarded_ports.sdc flow/config.mk flow/pad_list.tsv tools/tools.mk
 
 include tools/tools.mk
+include tools/gds.mk
 include tools/reset_xcheck.mk
 include tools/scan_shift.mk
 include tools/bist_sim.mk
@@ -117,7 +118,7 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(call run_timing,route,extraction)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl $(LAYOUT_SCRIPTS))
+	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS))
 
 # the seal ring follows the die outline of the routed DEF
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
