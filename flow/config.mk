@@ -105,7 +105,7 @@ export CTS_MAX_SKEW = 0.15
 # Sign-off reads the slow corner with 12% more wire capacitance and the fast one
 # with 12% less than the extraction rules that the flow uses, so repairs keep a margin.
 export SETUP_MARGIN = 0.15
-export HOLD_MARGIN = 0.2
+export HOLD_MARGIN = 0.1
 export LIMIT_MARGIN = 15
 
 # routing
