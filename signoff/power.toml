@@ -1,7 +1,7 @@
 # -D power_run=workload or -D power_run=bist picks the run, and the bench
 # prints the ends of that run's window
 [vars]
-power_run = "workload"
+power_run = "bist"
 
 [power]
 workload = "test=${power_run}"
