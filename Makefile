@@ -28,6 +28,7 @@ LAYOUT_SCRIPTS = flow/util.tcl flow/forwarded_ports.sdc flow/config.mk flow/pad_
 
 include tools/tools.mk
 include tools/gds.mk
+include tools/equivalence.mk
 include tools/reset_xcheck.mk
 include tools/scan_shift.mk
 include tools/bist_sim.mk
@@ -173,7 +174,7 @@ netlist-sims:
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 $(EQUIVALENCE_DIR)/inputs.sha: $(STITCH_NETLIST) FORCE
-	$(call stamp,$(STITCH_NETLIST) $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES))
+	$(call stamp,$(NETLIST) $(STITCH_NETLIST) $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES))
 
 $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha
 	$(run_equivalence)
@@ -219,7 +220,7 @@ check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE)/clocks.slow.rpt
 	  --ports fe_clk,dout_clk --macro-pins 22 --macro-lead-ns 0 --planned-lead-ns 0.6
 
 # power and drop of one workload (POWER_RUN = workload or bist), on the final layout unless POWER_LAYOUT names another
-POWER_RUN = workload
+POWER_RUN = bist
 POWER_DIR = $(BUILD_DIR)/signoff/power_$(POWER_RUN)
 
 power-ir:

@@ -23,6 +23,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `signoff_logic`_              sign-off, failed   -0.631    -26.5      -0.203
 `pad_supply`_                 routing            -0.240    -1.059     0.011             0     2,029.86 um, 58.44%   72,409
 `first_pass`_                 sign-off           0.000     0.000      0.163    0        0     2,029.86 um, 55.86%   72,109
+`equivalence_two_steps`_      equivalence                                                     2,029.86 um           72,109
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -39,3 +40,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _signoff_logic: signoff_logic.rst
 .. _pad_supply: pad_supply.rst
 .. _first_pass: first_pass.rst
+.. _equivalence_two_steps: equivalence_two_steps.rst
