@@ -242,13 +242,14 @@ check-macro-power:
 	  $(foreach lib,$(SRAM_TYPICAL_LIBS),--liberty $(lib)) \
 	  --from-ns $(POWER_RUN)_start_ns --to-ns $(POWER_RUN)_end_ns --top $(BENCH_TOP).dut --tolerance-pct 10
 
-# layout picture of a stage's DEF, kept small for the run records
+# layout picture of a stage's DEF, and a copy in 64 colours for the run records (runs/chip_routed.png)
 PICTURE_STAGE ?= final
 PICTURE_DEF = $(BUILD_DIR)/$(PICTURE_STAGE)/$(TOP).def
 
 picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(BUILD_DIR))/$(PICTURE_STAGE)/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/$(PICTURE_STAGE)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/$(PICTURE_STAGE)/picture.log; exit 1; }
+	convert $(BUILD_DIR)/$(PICTURE_STAGE)/$(TOP).png -strip -colors 64 $(BUILD_DIR)/$(PICTURE_STAGE)/$(TOP).small.png
 
 # Every stage to the GDS, the whole sign-off, and the project's own checks of the
 # routed chip. The checks run even when sign-off fails, so that one run lists
