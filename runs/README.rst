@@ -5,6 +5,9 @@ Each run that decided something has a record of its own. Times are in ns at
 the slow corner, and area is the core side with the utilization after
 placement. Overflow and DRC are counted once the flow routes.
 
+``signoff.csv`` holds the figures of the whole sign-off run ``whole1``, as
+``signoff run signoff/cic.toml --record`` wrote them.
+
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 Run                           Stage reached      WNS       TNS        Hold     Overflow DRC   Area                  Cells
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
@@ -24,6 +27,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `pad_supply`_                 routing            -0.240    -1.059     0.011             0     2,029.86 um, 58.44%   72,409
 `first_pass`_                 sign-off           0.000     0.000      0.163    0        0     2,029.86 um, 55.86%   72,109
 `equivalence_two_steps`_      equivalence                                                     2,029.86 um           72,109
+`filled_pass`_                sign-off           0.000     0.000      0.082    0        0     2,029.86 um, 55.86%   72,109
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -41,3 +45,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _pad_supply: pad_supply.rst
 .. _first_pass: first_pass.rst
 .. _equivalence_two_steps: equivalence_two_steps.rst
+.. _filled_pass: filled_pass.rst
