@@ -1,6 +1,16 @@
-# link and trigger inputs
-set_input_delay 13.0 -max -clock fe_clk [get_ports {trig_i link_i[*]}]
-set_input_delay 2.0 -min -clock fe_clk [get_ports {trig_i link_i[*]}]
+# link inputs, from the front ends on fe_clk_o
+set_input_delay 13.0 -max -clock fe_clk [get_ports link_i[*]]
+set_input_delay 2.0 -min -clock fe_clk [get_ports link_i[*]]
+
+# trigger input, from the machine clock that comes with clk_i
+# The machine clock's edges are every third clk_i edge from the release of rst_ni, and the link clock rises
+# at those edges, so a trigger launched at one of them is captured at the next link edge, 25 ns later.
+# The timer takes launches at every clk_i edge, and these keep the checks to the machine clock's edges
+# (proved in Timing constraints, "Proof of the trigger multicycle").
+set_input_delay 13.0 -max -clock core_clk [get_ports trig_i]
+set_input_delay 2.0 -min -clock core_clk [get_ports trig_i]
+set_multicycle_path 3 -setup -start -from [get_ports trig_i] -to [get_clocks link_clk]
+set_multicycle_path 2 -hold -start -from [get_ports trig_i] -to [get_clocks link_clk]
 
 # output lines, at both edges of dclk_o
 set_output_delay 5.0 -max -clock dout_clk [get_ports dout_o[*]]

@@ -136,7 +136,9 @@ its output pin.
 =========================== ============= ================= ========= ========
 Ports                       Modes         Clock and edge    Min, max  Chip has
 =========================== ============= ================= ========= ========
-``trig_i``, ``link_i``      func, bist    fe_clk rise       2, 13     12
+``link_i``                  func, bist    fe_clk rise       2, 13     12
+``trig_i``                  func, bist    core_clk rise     2, 13     12
+                                          at a link edge
 ``dout_o``                  func, bist    dout_clk both     0, 5      3.333
 ``spi_cs_ni``,              func, bist    spi_clk fall      0, 40     10
 ``spi_mosi_i``
@@ -207,6 +209,9 @@ removal check from ``spi_cs_ni`` func, bist    the falling-edge output register
 to the falling edge of spi_clk                 of the SPI slave cannot change at
 dropped                                        the edge where its reset ends,
                                                see below
+multicycle 3 (setup, start) and  func, bist    ``trig_i`` is launched only at
+2 (hold, start) from ``trig_i``                machine clock edges, which are
+to link_clk                                    link edges, see below
 max delay of one capturing       all           SPI writes and reads and the
 period between core_clk or                     BIST request and results cross
 link_clk and spi_clk or tck, and               by a synchronized toggle or level
@@ -266,6 +271,34 @@ every hold check to the next real launch. The remaining checks are the
 default setup against the ``dclk_o`` edge of the same kind (8.333 ns) and the
 4.167 ns hold against the opposite edge, which are the budgets above.
 
+Proof of the trigger multicycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trigger system changes ``trig_i`` 2 to 13 ns after a rising edge of the
+machine clock, which reaches the chip edge-aligned with ``clk_i`` at its pin.
+The machine clock's rising edges are every third ``clk_i`` rising edge, and
+the interface fixes their phase by the release of ``rst_ni``: R0 is one of
+them, and the link clock rises first at R0+3 and then at every third
+``clk_i`` rising edge. Every launch of ``trig_i`` therefore counts from a
+``clk_i`` edge at which link_clk also rises, and the trigger register in the
+event controller, clocked by link_clk, samples it at the next link edge,
+25 ns after the launching edge.
+
+In the timer, link_clk is generated from core_clk with its rising edge at
+core_clk's edge 1, so the two clocks' rising edges coincide at time 0, as at
+R0+3. Without an exception the timer takes launches at all three core_clk
+edges of a link period, and the closest pair, a launch one core period
+before a link edge, leaves 8.333 ns. The setup multicycle of 3 on the
+launching clock moves that check back to the launch at the link edge before,
+25 ns ahead of the capture. The hold multicycle of 2 on the launching clock
+moves the hold check to the launch at the capturing edge itself, which is the
+next change of ``trig_i``. The remaining checks are 25 - 13 = 12 ns of setup
+and 2 ns of hold against the link edge, both counted from the ``clk_i``
+edge at its pin and including the latency of link_clk.
+
+The testbench drives ``trig_i`` from its own machine clock at the two ends of
+the window, 2 ns and 13 ns after the edge, besides random delays inside it.
+
 Proof of the chip-select removal exception
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -306,17 +339,3 @@ On the routed chip before the SPI reset change, the sign-off command's sdc,
 constrained and exceptions checks pass in all four modes with the present
 files (``runs/signoff_logic.rst``), with the input budget on ``rst_ni``
 that has since been replaced by the bound above.
-
-Open points
------------
-
-``trig_i`` is timed like the link lines, from the ``fe_clk_o`` edge at its
-pin, but the interface has it change 2 to 13 ns after a machine clock edge,
-and the machine clock comes with ``clk_i`` from the link chip, not from
-``fe_clk_o``. Measured from the ``clk_i`` pin, ``trig_i`` can therefore
-arrive up to the forwarded latency earlier than timed, 3.92 ns at the fast
-corner. The worst hold slack of any link or trigger input in func is 3.75 ns
-there (the trigger's own was not read), so the trigger's hold may be short
-by up to 0.17 ns, while its setup gains up to 9.61 ns. Timing it against core_clk at the
-``clk_i`` pin needs a multicycle of three core periods to the link-clock
-trigger register, and was not done here.

@@ -15,7 +15,7 @@ Port             Dir   Side   Function
 ================ ===== ====== ==============================================
 ``clk_i``        in    south  core clock, 120 MHz; scan clock in test mode
 ``rst_ni``       in    east   chip reset, active low
-``trig_i``       in    east   trigger, sampled on ``fe_clk_o`` rising edges
+``trig_i``       in    east   trigger, sampled at link edges, which are machine clock rising edges
 ``link_i[31:0]`` in    west,  front-end links, chip c on bits 4c to 4c+3;
                        north  chips 0 to 3 west, 4 to 7 north
 ``fe_clk_o``     out   south  40 MHz link clock forwarded to the front ends
