@@ -184,7 +184,7 @@ early: $(STITCH_DEF)
 
 # layout figures that the sign-off command leaves to the project
 include tools/reports.mk
-.PHONY: check-utilization check-hold-buffers check-clocks check-pad-supply power-ir check-macro-power
+.PHONY: check-routing-layers check-utilization check-hold-buffers check-clocks check-pad-supply power-ir check-macro-power
 
 REPORT_STAGES = floorplan scan power place stitch cts route
 UTILIZATION_STAGE = power
@@ -213,6 +213,14 @@ check-utilization: $(foreach stage,$(UTILIZATION_STAGES),$(BUILD_DIR)/$(stage)/a
 
 check-hold-buffers: $(BUILD_DIR)/$(HOLD_STAGE)/area.rpt
 	python3 scripts/check_hold_buffers.py --report $< --limit-pct 8
+
+# every routed signal and clock wire on Metal1 to Metal5, pads and supplies aside
+SIGNAL_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5
+ROUTING_LAYERS = $(SIGNAL_LAYERS),TopMetal1,TopMetal2
+
+check-routing-layers: $(FINAL_DIR)/$(TOP).def
+	python3 scripts/check_routing_layers.py --def $< --lef $(TECH_LEF) \
+	  --layers $(SIGNAL_LAYERS) --all-layers $(ROUTING_LAYERS)
 
 check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE)/clocks.slow.rpt
 	python3 scripts/check_clocks.py --report slow=$(BUILD_DIR)/$(CLOCK_STAGE)/clocks.slow.rpt \
@@ -257,7 +265,8 @@ picture: $(PICTURE_DEF)
 signoff: $(FINAL_GDS)
 	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/cic; status=$$?; \
 	  $(MAKE) netlist-sims; sims=$$?; \
-	  $(MAKE) -k check-utilization check-hold-buffers check-clocks check-pad-supply; checks=$$?; \
+	  $(MAKE) -k check-routing-layers check-utilization check-hold-buffers check-clocks check-pad-supply \
+	    check-macro-power POWER_DIR=$(BUILD_DIR)/signoff/cic; checks=$$?; \
 	  test $$status -eq 0 -a $$sims -eq 0 -a $$checks -eq 0
 
 clean:
