@@ -248,7 +248,8 @@ check-macro-power:
 	python3 scripts/check_macro_power.py --accesses $(MACRO_ACCESS_DIR)/$(POWER_RUN).log \
 	  --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
 	  $(foreach lib,$(SRAM_TYPICAL_LIBS),--liberty $(lib)) \
-	  --from-ns $(POWER_RUN)_start_ns --to-ns $(POWER_RUN)_end_ns --top $(BENCH_TOP).dut --tolerance-pct 10
+	  --from-ns $(POWER_RUN)_start_ns --to-ns $(POWER_RUN)_end_ns --top $(BENCH_TOP).dut --tolerance-pct 10 \
+	  --power-config signoff/power.toml
 
 # layout picture of a stage's DEF, and a copy in 64 colours for the run records (runs/chip_routed.png)
 PICTURE_STAGE ?= final

@@ -5,6 +5,7 @@ import collections
 import json
 import re
 import sys
+import tomllib
 
 
 def clock_energies(path):
@@ -50,14 +51,19 @@ def main():
     parser.add_argument("--to-ns", required=True)
     parser.add_argument("--top", required=True, help="hierarchical name of the chip in the simulation")
     parser.add_argument("--tolerance-pct", type=float, required=True)
+    parser.add_argument("--power-config", required=True, help="sign-off power settings, for the power added to each macro")
     args = parser.parse_args()
 
     try:
         energies = dict(clock_energies(path) for path in args.liberty)
         log = open(args.accesses).read()
         rows = [line.split("\t") for line in open(args.instances).read().splitlines()[1:]]
-        measured = json.load(open(args.report))["figures"]["workload_ns"]
-    except (OSError, ValueError, TypeError, KeyError) as error:
+        report_figures = json.load(open(args.report))["figures"]
+        measured = report_figures["workload_ns"]
+        run_macro_mw = report_figures["macro_power_mw"]
+        with open(args.power_config, "rb") as config:
+            added = tomllib.load(config).get("power", {}).get("macro_mw", {})
+    except (OSError, ValueError, TypeError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL macro power: {error}")
         return 1
     if not re.search(r"^BENCH PASS$", log, re.M):
@@ -95,7 +101,8 @@ def main():
     span = stop - start
     print(f"window {start:,.0f} to {stop:,.0f} ns ({span:,.0f} ns, {measured:,.0f} ns in the power run), "
           f"energies of the power corner's Liberty")
-    print(f"{'macro':<58} {'writes':>7} {'reads':>7} {'counted mW':>10} {'reported mW':>11} {'difference':>10}")
+    print(f"{'macro':<58} {'writes':>7} {'reads':>7} {'counted mW':>10} {'own mW':>8} {'added mW':>8} "
+          f"{'carried mW':>10} {'difference':>10}")
     for name, row in sorted(macros.items()):
         cell = row[1]
         energy = 0.0
@@ -108,20 +115,29 @@ def main():
         writes = sum(count for (_, state), count in counts[name].items() if state in ("110", "111"))
         reads = sum(count for (_, state), count in counts[name].items() if state in ("101", "111"))
         counted = energy / span
-        reported = float(row[5]) * 1e3
+        own = float(row[5]) * 1e3
+        reported = own + added.get(cell, 0.0)
         total_counted += counted
         total_reported += reported
         difference = 100.0 * (reported - counted) / counted if counted else float("inf")
-        print(f"{name:<58} {writes:>7,} {reads:>7,} {counted:>10.3f} {reported:>11.3f} {difference:>+9.1f}%")
+        print(f"{name:<58} {writes:>7,} {reads:>7,} {counted:>10.3f} {own:>8.3f} {added.get(cell, 0.0):>8.3f} "
+              f"{reported:>10.3f} {difference:>+9.1f}%")
         if unknown:
             print(f"FAIL macro power: {name} has {unknown} edges with an unknown enable inside the window")
             failures += 1
         if abs(difference) > args.tolerance_pct:
             failures += 1
     difference = 100.0 * (total_reported - total_counted) / total_counted if total_counted else float("inf")
-    print(f"{'all macros':<58} {'':>7} {'':>7} {total_counted:>10.3f} {total_reported:>11.3f} {difference:>+9.1f}%")
+    print(f"{'all macros':<58} {'':>7} {'':>7} {total_counted:>10.3f} {'':>8} {'':>8} {total_reported:>10.3f} "
+          f"{difference:>+9.1f}%")
+    # the added power must reach the run's own macro figure, which the drop analysis takes
+    print(f"macro power of the run: {run_macro_mw:.3f} mW")
+    if abs(run_macro_mw - total_reported) > 0.005 * total_reported:
+        print(f"FAIL macro power: the run carries {run_macro_mw:.3f} mW, not the {total_reported:.3f} mW of its "
+              f"instances and the added power")
+        failures += 1
     passed = failures == 0
-    print(f"{'PASS' if passed else 'FAIL'} macro power: {len(macros) - failures} of {len(macros)} macros within "
+    print(f"{'PASS' if passed else 'FAIL'} macro power: {len(macros)} macros, {failures} misses against "
           f"{args.tolerance_pct:g}% of the access count times the Liberty energies")
     return 0 if passed else 1
 

@@ -31,3 +31,11 @@ VSS = [
   ["TopMetal2", 309.0, 1415.98],
   ["TopMetal2", 309.0, 395.38],
 ]
+
+# The power analysis weighs each of the macros' access energies by the product of
+# the duties of MEN, WEN and REN, as if they were independent, which leaves 18% of
+# the BIST access energy out. Each macro gets the difference between the count of its
+# accesses times the Liberty energies and the run's own figure (BIST run of commit 826a9e6).
+[power.macro_mw]
+RM_IHPSG13_1P_256x64_c2_bm_bist = 1.21
+RM_IHPSG13_1P_512x32_c2_bm_bist = 0.88
