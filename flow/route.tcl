@@ -21,6 +21,23 @@ global_route -congestion_report_file $out/congestion.rpt
 # repair on global routes
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
+
+# SRAM input slew
+# The SRAM views give their input pins' slew limit at the slow corner (0.5952 ns)
+# as a quoted number, which repair_design does not read while sign-off holds the
+# pins to it, so an input within the repair margin of it gets a buffer of its own.
+set macro_slew_limit [expr {0.5952 * (1.0 - $::env(LIMIT_MARGIN) / 100.0)}]
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "direction == input && name !~ *CLK"]
+set buffered 0
+foreach pin $macro_inputs {
+  if {[get_property $pin slew_max] > $macro_slew_limit} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name macro_input_buf -net_name macro_input_net
+    incr buffered
+  }
+}
+puts "macro inputs over [format %.3f $macro_slew_limit] ns: $buffered of [llength $macro_inputs] buffered"
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
