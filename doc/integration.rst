@@ -1,40 +1,208 @@
 Integration notes
 =================
 
-This page is for the module integrator. It lists what the chip needs from the
-board and the link chip, and what the hand-off views contain.
+Bensheim-CIC is a flat die of 2,755.62 um square in IHP SG13G2 with 80 pads.
+The module's link chip supplies the 120 MHz clock, the reset and the
+trigger. The chip clocks the eight front ends through ``fe_clk_o``, receives
+their frames on ``link_i`` and sends the event data to the link chip on eight
+DDR lines with ``dclk_o``. The design is not signed off (see Estimated and
+unchecked).
 
-Board and link chip
--------------------
+Pads and package
+----------------
 
-* ``clk_i`` is three times the 40 MHz machine clock, from the link chip, with
-  its rising edges aligned to the machine clock's.
-* The release of ``rst_ni`` must meet setup and hold at the ``clk_i`` edge
-  that coincides with a machine clock edge. Its minimum length is 8,925 link
-  cycles (223.2 us) with ``trig_i`` low throughout, so that every frame the
-  front ends had queued has been sent before the reset ends.
-* The trigger system must keep at most 16 triggers pending and must not
-  trigger during ``rst_ni``.
-* ``fe_clk_o`` is the front ends' 40 MHz clock. The front ends change
-  ``link_i`` and the trigger system changes ``trig_i`` 2 to 13 ns after a
-  machine clock edge.
-* Each output drives a 5 pF board load. The receiver samples ``dout_o`` at
-  both edges of ``dclk_o`` and has 3.33 ns of setup and 4.17 ns of hold
-  before the trace mismatch between data and clock.
-* ``scan_en_i`` and ``test_mode_i`` are tied low on the module.
-* The TAP host samples ``tdo_o`` on the falling edge of ``tck_i``, one full
-  period after it changes.
+The pad list is one of the hand-off views and is kept in
+``flow/pad_list.tsv``. For each pad it gives the side, the position, the
+cell, the signal, the instance and the boundary-scan cell. Positions count
+counterclockwise around the die: south from west to east, east from south to
+north, north from east to west and west from north to south. Each side holds
+twenty 80 um pads between the 180 um corner cells, 24.55 um apart, which is a
+pitch of 104.55 um. The bond pads (``bondpad_70x70``) lie on TopMetal2 in the
+outer 70 um of the 140 um between the die edge and the pad ring, inside the
+seal ring.
 
-Pads
-----
+====== ============================================ ============== ================
+Side   Signal pads                                  Core supply    I/O supply
+====== ============================================ ============== ================
+west   ``link_i[15:0]`` (chips 0 to 3)              VDD 4 and 5,   none
+                                                    VSS 4 and 5
+north  ``link_i[31:16]`` (chips 4 to 7)             VDD 2 and 3,   none
+                                                    VSS 2 and 3
+east   ``rst_ni``, ``trig_i``, ``dout_o[7:0]``,     VDD 1, VSS 1   IOVDD 3 to 5,
+       ``dclk_o``                                                  IOVSS 2 to 5
+south  ``scan_en_i``, ``test_mode_i``, ``clk_i``,   VDD 0, VSS 0   IOVDD 0 to 2,
+       ``fe_clk_o``, four SPI and five TAP pads                    IOVSS 0 and 1
+====== ============================================ ============== ================
 
-The 80 pads are listed by side and position in ``flow/pad_list.tsv``: 56
-signal pads, six VDD, six VSS, six IOVDD and six IOVSS pads, twenty on each
-side. The link inputs of chips 0 to 3 are on the west side and those of chips
-4 to 7 on the north side. The outputs and the forwarded output clock are on
-the east side, between I/O supply pads. SPI, TAP, test and clock pads are on
-the south side. Outputs use ``sg13g2_IOPadOut16mA`` and inputs
-``sg13g2_IOPadIn``.
+Supply pads are numbered as their instances (``u_pad_vdd_4`` is VDD 4). The
+56 signal pads are ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA``
+for outputs. The core supply pads are ``sg13g2_IOPadVdd`` and
+``sg13g2_IOPadVss``, and the I/O supply pads ``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss``. On the east side the output pads alternate with
+supply pads, and every clock pad (``clk_i``, ``fe_clk_o``, ``dclk_o``,
+``spi_sclk_i``, ``tck_i``) sits between two supply pads.
+
+Clocks and reset
+----------------
+
+================ ==============================================================
+Signal           Requirement
+================ ==============================================================
+``clk_i``        120 MHz (8.333 ns) from the link chip, three times the 40 MHz
+                 machine clock, with its rising edges aligned to the machine
+                 clock's. In test mode it is the scan clock, 40 ns or longer.
+``rst_ni``       asserted at any time. The release must meet setup and hold at
+                 R0, the ``clk_i`` rising edge that coincides with a machine
+                 clock rising edge. At the pins it comes no earlier than 2 ns
+                 after the ``clk_i`` rising edge before R0 and no later than
+                 2 ns before R0. Minimum length 8,925 link cycles (223.2 us),
+                 with ``trig_i`` low throughout.
+``trst_ni``      at least one TCK period. It resets the TAP and the
+                 boundary-scan register alone.
+``spi_sclk_i``   up to 10 MHz, SPI mode 0, asynchronous to ``clk_i``
+``tck_i``        up to 10 MHz, asynchronous to ``clk_i``
+================ ==============================================================
+
+The minimum length of ``rst_ni`` covers the front ends' queue, 17 frames
+(8,670 link cycles) and the largest delay of 255 link cycles, so that no
+frame of a trigger before the reset arrives after it. When fewer frames are
+queued, a reset that lasts until the last of them has ended and the largest
+programmed delay has passed, and at least 40 link cycles, is enough.
+
+The first link edge after the reset is R0+3, and every third ``clk_i`` edge
+after it is a link edge. The first trigger may come at R0+3. ``fe_clk_o`` and
+``dclk_o`` keep running through the reset. At the release the low phase in
+progress is lengthened by 0, 1 or 2 ``clk_i`` periods, and the high phase is
+always 12.5 ns. During ``rst_ni`` the output lines are low. After it the SPI
+slave takes no frame until it has seen ``spi_cs_ni`` high.
+
+The trigger system must never trigger during ``rst_ni`` and must keep at
+most 16 triggers pending. A trigger system that keeps 16 pending must not
+trigger at the two link edges that follow the last sample of the oldest
+trigger's last frame. A refused trigger leaves the data invalid until the next
+reset, because the front ends still answer it.
+
+I/O budgets
+-----------
+
+The budgets below are those of the Timing constraints chapter, section Port
+budgets. Each counts from the edge of its reference clock at that clock's own
+pin. The constraints assume a 5 pF board load on every output and a 1 ns
+transition at every input.
+
+=========================== ================================= ============ ========
+Ports                       Reference at its pin              Min, max ns  Chip has
+=========================== ================================= ============ ========
+``link_i``                  fe_clk rise at ``fe_clk_o``       2, 13 in     12 ns
+``trig_i``                  core_clk rise at ``clk_i``, at a  2, 13 in     12 ns
+                            machine clock edge
+``dout_o``                  dout_clk, both edges at           0, 5 out     3.333 ns
+                            ``dclk_o``
+``spi_cs_ni``,              spi_clk fall                      0, 40 in     10 ns
+``spi_mosi_i``
+``spi_miso_o``              spi_clk rise                      0, 40 out    10 ns
+``tms_i``, ``tdi_i``        tck fall                          0, 45 in     5 ns
+``tdo_o``                   tck fall, sampled at the next     0, 45 out    55 ns
+                            falling edge
+=========================== ================================= ============ ========
+
+The trigger system changes ``trig_i`` 2 to 13 ns after a rising edge of the
+machine clock, which must reach the chip edge-aligned with ``clk_i`` at the
+``clk_i`` pin. The front ends launch ``link_i`` from ``fe_clk_o`` as they
+receive it, and the link budget counts from ``fe_clk_o`` at the chip's pin.
+The board delay to the front end and back and the front end's own delay
+must therefore fall within 2 to 13 ns. After
+routing ``fe_clk_o`` lags ``clk_i`` by 8.41 to 9.58 ns at the slow corner and
+3.77 to 4.05 ns at the fast corner, and ``dclk_o`` by 7.39 to 8.08 ns and
+3.34 to 3.41 ns (commit ef3781e, make check-clocks).
+
+The receiver of the output lines samples ``dout_o`` at both edges of
+``dclk_o`` and has 3.333 ns of setup and 4.167 ns of hold before the trace
+mismatch between data and clock. The SPI master changes ``spi_mosi_i`` on the
+falling edge of ``spi_sclk_i`` and samples ``spi_miso_o`` on the rising
+edge. The TAP host changes TMS and TDI on the falling edge of TCK and samples
+TDO on the falling edge one period after it changes. The release window of
+``rst_ni`` is given under Clocks and reset.
+
+In the scan modes the tester drives the inputs 2 to 16 ns after a rising edge
+of the 40 ns ``clk_i`` and strobes the outputs 16 ns before the next one,
+``spi_miso_o`` against the falling edge.
+
+Supplies
+--------
+
+======== ====== ========================= =================================
+Supply   Pads   Nominal                   Corners timed
+======== ====== ========================= =================================
+VDD      6      1.2 V                     1.08 V at 125 C, 1.32 V at -40 C
+VSS      6      0 V
+IOVDD    6      3.3 V                     3.0 V and 3.6 V (pad corners)
+IOVSS    6      0 V
+======== ====== ========================= =================================
+
+The core currents below are the power of the sign-off power analysis at the
+typical corner divided by 1.2 V. VSS returns the same current.
+
+============================= ========= ======== ==============
+Commit and run                Workload  Power mW VDD current mA
+============================= ========= ======== ==============
+dbd5b8c, sign-off run full6   readout   39       32.5
+ef3781e, make power-ir        readout   46.4     38.7
+ef3781e, make power-ir        BIST      102.1    85.1
+826a9e6, sign-off run whole1  BIST      101.2    84.3
+============================= ========= ======== ==============
+
+BIST on all 11 macros is the heavier workload. The whole1 figure is the one
+of the frozen layout with its metal fill. At 1.25 times that power a rail
+carries 105 mA. In the run of the supply pad straps the heaviest pad carried
+24% of its rail, which is about 20 mA at the whole1 BIST power (estimate).
+The static drop in whole1 is 0.53% on VDD and 0.65% on VSS, against 1.6% at
+the workload's own power.
+
+The IOVDD current was not measured. The board loads alone take about 7 mA
+(estimate, 5 pF at 3.3 V on the eight output lines, ``dclk_o`` and
+``fe_clk_o`` toggling at 40 MHz at most, and on the SPI and TAP outputs at
+5 MHz).
+
+Test modes
+----------
+
+On the module ``scan_en_i`` and ``test_mode_i`` must be tied low. The TAP
+can be used in the module for boundary scan and to run the memory BIST, as
+the Interface chapter describes under "Test access port" and "BIST". From a
+BIST request to the end of the run every new event is sent as overflow.
+Scan test and the tests for production are described under Production test.
+
+Estimated and unchecked
+-----------------------
+
+* The design is not signed off. The GDS of commit 826a9e6 fails nine fill
+  and density rules of DRC (the width and spacing of the top-metal fill, 800
+  um windows of Metal2 to Metal5 over the core, and global Activ 0.005 points
+  short of 35%). Every other DRC rule and LVS pass. Sign-off notes 976
+  markers of the kit's bond pad against its I/O cell and does not count
+  them.
+* ``trig_i`` is timed against the machine clock at ``clk_i`` since commit
+  004ef0c, which came after the sign-off run whole1. Its slack under these
+  constraints has not been through a sign-off run.
+* The release window of ``rst_ni`` is not timed as an input budget. Only the
+  bound of one core period is checked.
+* The currents are the analysis's total power divided by 1.2 V. How much of
+  it is the pad cells' own draw was not examined, and the drop analysis
+  leaves the pads' current out. The power analysis reads the macro power 18% under the count of accesses times the Liberty
+  energies (57.92 against 70.58 mW in whole1). With the count, BIST draws
+  about 113.9 mW, or 94.9 mA (estimate).
+* The IOVDD current and the currents of single pads in whole1 were not
+  measured. The figures above are estimates.
+* The drop is analysed from the pad pins inward. Bond wires, package and
+  board are outside it, and the current density in the core ring was not
+  checked. The north and west sides hold no I/O supply pads, and the I/O
+  supply of their input pads along the pad ring was not analysed.
+* Simultaneous switching of the output pads (the eight lines and ``dclk_o``
+  on the east side) into their 5 pF loads was not analysed.
+* The forwarded clock latencies are those of commit ef3781e, before the RTL
+  freeze, and were not recorded on the frozen layout.
+* No package or bond plan has been made for the die.
 
 Hand-off views
 --------------
