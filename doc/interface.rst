@@ -61,9 +61,11 @@ that samples ``rst_ni`` high. At the pins, ``rst_ni`` must rise no earlier
 than 2 ns after the ``clk_i`` rising edge before R0 and no later than 2 ns
 before R0. Its assertion may come at any time. The first link edge after the
 reset is R0+3, the next machine clock edge, and every third ``clk_i`` edge
-after it is a link edge. So every link edge falls on a machine clock rising edge, and
-``trig_i`` and ``link_i`` (which change 2 to 13 ns after a machine clock edge)
-are sampled away from their transitions. The first trigger may come at R0+3.
+after it is a link edge. So every link edge falls on a machine clock rising edge.
+``trig_i`` changes 2 to 13 ns after a machine clock rising edge at the chip's
+pins, and ``link_i`` 2 to 13 ns after a rising edge of ``fe_clk_o`` at its pin,
+since the front ends run on that clock. Both are sampled at the next link edge,
+away from their transitions. The first trigger may come at R0+3.
 
 The divider runs through reset. To take its phase at the release it
 lengthens the low phase in progress by 0, 1 or 2 ``clk_i`` periods, and the
