@@ -260,6 +260,130 @@ picture: $(PICTURE_DEF)
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/$(PICTURE_STAGE)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/$(PICTURE_STAGE)/picture.log; exit 1; }
 	convert $(BUILD_DIR)/$(PICTURE_STAGE)/$(TOP).png -strip -colors 64 $(BUILD_DIR)/$(PICTURE_STAGE)/$(TOP).small.png
 
+# hand-off views of the routed chip, from the final stage unless VIEWS_LAYOUT
+# names another layout's files (without the extension)
+include tools/views.mk
+.PHONY: views views-check
+
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_LAYOUT = $(FINAL_DIR)/$(TOP)
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                  $(SRAM_TYPICAL_LIBS)
+EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Sign-off reads one extraction at every corner, with 12% more capacitance at
+# the slow corner and 12% less at the fast one, so each corner's SPEF is the
+# nominal file under another capacitance unit.
+CAPACITANCE_UNIT_slow_1p08V_125C = 1.12
+CAPACITANCE_UNIT_typ_1p20V_25C = 1
+CAPACITANCE_UNIT_fast_1p32V_m40C = 0.88
+
+VIEW_GDS = $(VIEWS_DIR)/$(TOP).gds
+VIEW_NETLIST = $(VIEWS_DIR)/$(TOP).v
+VIEW_PG_NETLIST = $(VIEWS_DIR)/$(TOP).pg.v
+VIEW_LEF = $(VIEWS_DIR)/$(TOP).lef
+VIEW_PADS = $(VIEWS_DIR)/pads.tsv
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/$(corner).spef)
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/sdc/$(mode).sdc)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(TOP)_$(corner).lib)
+VIEW_ENV = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR)
+
+views: $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_PG_NETLIST) $(VIEW_LEF) $(VIEW_PADS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
+
+# layout and netlist as the final stage wrote them
+$(VIEWS_DIR)/stamps/gds.sha: $(VIEWS_LAYOUT).gds FORCE
+	$(call stamp,$(VIEWS_LAYOUT).gds)
+
+$(VIEW_GDS): $(VIEWS_DIR)/stamps/gds.sha
+	cp $(VIEWS_LAYOUT).gds $@
+
+$(VIEWS_DIR)/stamps/netlist.sha: $(VIEWS_LAYOUT).v FORCE
+	$(call stamp,$(VIEWS_LAYOUT).v)
+
+$(VIEW_NETLIST): $(VIEWS_DIR)/stamps/netlist.sha
+	cp $(VIEWS_LAYOUT).v $@
+
+# netlist with supplies, abstract and pad list
+$(VIEWS_DIR)/stamps/layout.sha: $(VIEWS_LAYOUT).def FORCE
+	$(call stamp,$(VIEWS_LAYOUT).def flow/views_layout.tcl flow/util.tcl $(VIEWS_TOOL_FILES))
+
+$(VIEW_PG_NETLIST): $(VIEWS_DIR)/stamps/layout.sha
+	@rm -f $(VIEW_PG_NETLIST) $(VIEW_LEF) $(VIEW_PADS)
+	$(call run_view,views_layout,layout,$(VIEW_ENV))
+
+$(VIEW_LEF) $(VIEW_PADS): $(VIEW_PG_NETLIST)
+
+# parasitics, by the extractor and rules of sign-off's own run
+$(VIEWS_DIR)/stamps/spef.sha: $(VIEWS_LAYOUT).odb FORCE
+	$(call stamp,$(VIEWS_LAYOUT).odb flow/views_spef.tcl $(EXTRACTION_RULES))
+
+$(VIEWS_DIR)/spef/nominal.spef: $(VIEWS_DIR)/stamps/spef.sha
+	@mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/logs
+	@echo "view spef: $(VIEWS_DIR)/logs/spef.log"
+	@VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	  openroad -no_splash -no_init -threads 1 -exit flow/views_spef.tcl > $(VIEWS_DIR)/logs/spef.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/spef.log; exit 1; }
+
+$(VIEWS_DIR)/spef/%.spef: $(VIEWS_DIR)/spef/nominal.spef
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT $(CAPACITANCE_UNIT_$*) PF/' $< > $@
+	@grep -qx '\*C_UNIT $(CAPACITANCE_UNIT_$*) PF' $@ || { echo "no capacitance unit for $*"; rm $@; exit 1; }
+
+# constraints of each mode, flattened
+$(VIEWS_DIR)/stamps/sdc.sha: $(VIEWS_LAYOUT).def FORCE
+	$(call stamp,$(VIEWS_LAYOUT).def flow/views_sdc.tcl flow/util.tcl $(SDC_FILES) $(VIEWS_TOOL_FILES))
+
+$(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_DIR)/stamps/sdc.sha
+	@mkdir -p $(VIEWS_DIR)/sdc
+	$(call run_view,views_sdc,sdc_$*,$(VIEW_ENV) MODE=$*)
+
+# timing models of the functional mode, one session a corner
+$(VIEWS_DIR)/stamps/lib.sha: $(VIEWS_LAYOUT).def $(VIEW_SPEFS) FORCE
+	$(call stamp,$(VIEWS_LAYOUT).def $(VIEW_SPEFS) flow/views_liberty.tcl flow/util.tcl $(SDC_FILES) $(VIEWS_TOOL_FILES))
+
+$(VIEWS_DIR)/lib/$(TOP)_%.lib: $(VIEWS_DIR)/stamps/lib.sha
+	@mkdir -p $(VIEWS_DIR)/lib
+	$(call run_view,views_liberty,lib_$*,$(VIEW_ENV) CORNER=$*)
+
+# Read-back of the views in the timer, the router and KLayout. It reads what
+# make views left in VIEWS_DIR and builds nothing. Every mode is timed at the
+# slow and fast corners, and func at the typical one too.
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEW_TIMING_RUNS = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(foreach mode,$(MODES),$(mode).$(corner))) \
+                   func.typ_1p20V_25C
+VIEW_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEW_CORNERS="$(VIEW_CORNERS)"
+
+views-check: $(foreach run,$(VIEW_TIMING_RUNS),$(VIEWS_CHECK_DIR)/timing.$(run).done) \
+  $(VIEWS_CHECK_DIR)/liberty.done $(VIEWS_CHECK_DIR)/lef.done $(VIEWS_CHECK_DIR)/gds.done
+
+$(VIEWS_CHECK_DIR)/timing.%.done: FORCE
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/timing.$*.rpt
+	@echo "read-back timing $*: $(VIEWS_CHECK_DIR)/timing.$*.log"
+	@MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) CHECK_REPORT=$(VIEWS_CHECK_DIR)/timing.$*.rpt $(VIEW_CHECK_ENV) \
+	  timeout $(VIEWS_CHECK_WALL) sta -no_splash -exit flow/views_check_timing.tcl > $(VIEWS_CHECK_DIR)/timing.$*.log 2>&1; status=$$?; \
+	  test -f $(VIEWS_CHECK_DIR)/timing.$*.rpt && cat $(VIEWS_CHECK_DIR)/timing.$*.rpt || tail -5 $(VIEWS_CHECK_DIR)/timing.$*.log; \
+	  test $$status -eq 0 -a -f $(VIEWS_CHECK_DIR)/timing.$*.rpt && ! grep -q '^FAIL' $(VIEWS_CHECK_DIR)/timing.$*.rpt
+
+$(VIEWS_CHECK_DIR)/liberty.done: FORCE
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/liberty.rpt
+	@echo "read-back liberty: $(VIEWS_CHECK_DIR)/liberty.log"
+	@CHECK_REPORT=$(VIEWS_CHECK_DIR)/liberty.rpt $(VIEW_CHECK_ENV) \
+	  timeout $(VIEWS_CHECK_WALL) sta -no_splash -exit flow/views_check_liberty.tcl > $(VIEWS_CHECK_DIR)/liberty.log 2>&1; status=$$?; \
+	  test -f $(VIEWS_CHECK_DIR)/liberty.rpt && cat $(VIEWS_CHECK_DIR)/liberty.rpt || tail -5 $(VIEWS_CHECK_DIR)/liberty.log; \
+	  test $$status -eq 0 -a -f $(VIEWS_CHECK_DIR)/liberty.rpt && ! grep -q '^FAIL' $(VIEWS_CHECK_DIR)/liberty.rpt
+
+$(VIEWS_CHECK_DIR)/lef.done: FORCE
+	$(call run_view_check,views_check_lef,lef,$(VIEW_CHECK_ENV))
+
+$(VIEWS_CHECK_DIR)/gds.done: FORCE
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "read-back gds: $(VIEWS_CHECK_DIR)/gds.rpt"
+	@timeout $(VIEWS_CHECK_WALL) python3 scripts/check_views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --def $(VIEWS_LAYOUT).def \
+	  --top $(TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' --cells sealring_top $(TOP)_GDS_FILL --report $(VIEWS_CHECK_DIR)/gds.rpt
+
 # Every stage to the GDS, the whole sign-off, and the project's own checks of the
 # routed chip. The checks run even when sign-off fails, so that one run lists
 # every miss.
