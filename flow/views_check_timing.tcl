@@ -19,8 +19,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "report_parasitic_annotation gave no count"
 }
-if {$unannotated || $partial} {
-  lappend faults "$unannotated drivers without parasitics and $partial with part of them"
+
+# A driver may lack parasitics only on a net that the layout joins by abutment.
+set channel [open $views/spef/abutted_nets.txt]
+set abutted [split [string trim [read $channel]] "\n"]
+close $channel
+set lines [split $annotation "\n"]
+set first [expr {[lsearch -regexp $lines {unannotated drivers}] + 1}]
+set bare 0
+foreach driver [lrange $lines $first [expr {$first + $unannotated - 1}]] {
+  set driver [string trim $driver]
+  if {[llength [get_ports -quiet $driver]]} {
+    set net $driver
+  } else {
+    set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+  }
+  if {[string map {\\ {}} $net] ni $abutted} {
+    lappend faults "driver $driver has no parasitics"
+  } else {
+    incr bare
+  }
+}
+if {$partial} {
+  lappend faults "$partial drivers with part of their parasitics"
 }
 
 # constraints, with clocks propagated as at sign-off
@@ -48,8 +69,8 @@ if {$setup < 0 || $hold < 0} {
   lappend faults "slack below zero"
 }
 
-set result [format "%s %s clocks %d setup %.4f hold %.4f unannotated %d partial %d" $mode $corner \
-  [llength [all_clocks]] $setup $hold $unannotated $partial]
+set result [format "%s %s clocks %d setup %.4f hold %.4f unannotated %d (%d on abutted nets) partial %d" $mode $corner \
+  [llength [all_clocks]] $setup $hold $unannotated $bare $partial]
 puts $result
 set channel [open $::env(CHECK_REPORT) w]
 puts $channel $result
