@@ -28,6 +28,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `first_pass`_                 sign-off           0.000     0.000      0.163    0        0     2,029.86 um, 55.86%   72,109
 `equivalence_two_steps`_      equivalence                                                     2,029.86 um           72,109
 `filled_pass`_                sign-off           0.000     0.000      0.082    0        0     2,029.86 um, 55.86%   72,109
+`views`_                      hand-off views     0.000     0.000      0.082                   2,029.86 um, 55.86%   72,109
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -46,3 +47,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _first_pass: first_pass.rst
 .. _equivalence_two_steps: equivalence_two_steps.rst
 .. _filled_pass: filled_pass.rst
+.. _views: views.rst
