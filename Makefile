@@ -32,9 +32,10 @@ include tools/equivalence.mk
 include tools/reset_xcheck.mk
 include tools/scan_shift.mk
 include tools/bist_sim.mk
+include tools/scan_capture.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan scan-shift bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan scan-shift scan-capture bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -159,16 +160,27 @@ SCAN_SHIFT_REPORT = $(BUILD_DIR)/stitch/stitch.rpt
 scan-shift: $(SCAN_SHIFT_NETLIST)
 	$(call run_scan_shift,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_REPORT))
 
+# One capture from a seeded load, first on the stitched netlist and then on
+# the routed one, whose response must equal it bit for bit. Routing changes
+# gates but not flops or chains, so both read the same stitch report.
+SCAN_CAPTURE_REFERENCE = $(STITCH_NETLIST)
+SCAN_CAPTURE_NETLIST = $(FINAL_NETLIST)
+
+scan-capture: $(SCAN_CAPTURE_REFERENCE) $(SCAN_CAPTURE_NETLIST)
+	$(call run_scan_capture,$(SCAN_CAPTURE_REFERENCE),$(SCAN_SHIFT_REPORT),reference)
+	$(call run_scan_capture,$(SCAN_CAPTURE_NETLIST),$(SCAN_SHIFT_REPORT),netlist,$(SCAN_CAPTURE_DIR)/reference.response)
+
 # memory BIST through the TAP, on the routed netlist unless told otherwise
 BIST_SIM_NETLIST = $(FINAL_NETLIST)
 
 bist-sim: $(BIST_SIM_NETLIST)
 	$(call run_bist_sim,$(BIST_SIM_NETLIST))
 
-# Scan shift and BIST on the routed netlist. Routing does not restitch, so the stitch report
+# Scan shift, scan capture and BIST on the routed netlist. Routing does not restitch, so the stitch report
 # still gives its chains.
 netlist-sims:
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-capture
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
 
 equivalence: $(EQUIVALENCE_DIR)/pass
