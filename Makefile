@@ -33,9 +33,10 @@ include tools/reset_xcheck.mk
 include tools/scan_shift.mk
 include tools/bist_sim.mk
 include tools/scan_capture.mk
+include tools/sdf.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan scan-shift scan-capture bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -135,6 +136,14 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 
 $(FINAL_NETLIST) $(FINAL_DIR)/$(TOP).def: $(FINAL_GDS)
 
+# delays of the routed chip at each corner, for the scan shift with delays
+SDF_FILES = $(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/$(TOP).$(corner).sdf)
+
+$(FINAL_DIR)/$(TOP).%.sdf: $(ROUTE_DB) flow/sdf.tcl
+	$(call run_sdf,$*)
+
+sdf: $(SDF_FILES)
+
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 power: $(POWER_DB) $(BUILD_DIR)/power/pad_supply.rpt
@@ -153,11 +162,12 @@ check-floorplan: $(STITCH_DEF) $(BUILD_DIR)/power/pad_supply.rpt
 	python3 scripts/check_floorplan.py --def $(STITCH_DEF) --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
 	  --pads $(PAD_LIST) --config flow/config.mk
 
-# shift through every chain of the stitched netlist
+# Shift through every chain of the stitched netlist. SCAN_SHIFT_CORNER=slow or
+# fast shifts the routed netlist with that corner's delays.
 SCAN_SHIFT_NETLIST = $(STITCH_NETLIST)
 SCAN_SHIFT_REPORT = $(BUILD_DIR)/stitch/stitch.rpt
 
-scan-shift: $(SCAN_SHIFT_NETLIST)
+scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_SDF)
 	$(call run_scan_shift,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_REPORT))
 
 # One capture from a seeded load, first on the stitched netlist and then on
@@ -180,6 +190,8 @@ bist-sim: $(BIST_SIM_NETLIST)
 # still gives its chains.
 netlist-sims:
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=slow
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=fast
 	$(MAKE) scan-capture
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
 
