@@ -164,7 +164,7 @@ check-floorplan: $(STITCH_DEF) $(BUILD_DIR)/power/pad_supply.rpt
 
 # Shift through every chain of the stitched netlist. SCAN_SHIFT_CORNER=slow or
 # fast shifts the routed netlist with that corner's delays.
-SCAN_SHIFT_NETLIST = $(STITCH_NETLIST)
+SCAN_SHIFT_NETLIST = $(if $(SCAN_SHIFT_CORNER),$(FINAL_NETLIST),$(STITCH_NETLIST))
 SCAN_SHIFT_REPORT = $(BUILD_DIR)/stitch/stitch.rpt
 
 scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_SDF)
@@ -173,12 +173,13 @@ scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_SDF)
 # One capture from a seeded load, first on the stitched netlist and then on
 # the routed one, whose response must equal it bit for bit. Routing changes
 # gates but not flops or chains, so both read the same stitch report.
+# SCAN_CAPTURE_CORNER=slow or fast gives the routed run that corner's delays.
 SCAN_CAPTURE_REFERENCE = $(STITCH_NETLIST)
 SCAN_CAPTURE_NETLIST = $(FINAL_NETLIST)
 
-scan-capture: $(SCAN_CAPTURE_REFERENCE) $(SCAN_CAPTURE_NETLIST)
+scan-capture: $(SCAN_CAPTURE_REFERENCE) $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_SDF)
 	$(call run_scan_capture,$(SCAN_CAPTURE_REFERENCE),$(SCAN_SHIFT_REPORT),reference)
-	$(call run_scan_capture,$(SCAN_CAPTURE_NETLIST),$(SCAN_SHIFT_REPORT),netlist,$(SCAN_CAPTURE_DIR)/reference.response)
+	$(call run_scan_capture,$(SCAN_CAPTURE_NETLIST),$(SCAN_SHIFT_REPORT),netlist,$(SCAN_CAPTURE_DIR)/reference.response,$(SCAN_CAPTURE_SDF))
 
 # memory BIST through the TAP, on the routed netlist unless told otherwise
 BIST_SIM_NETLIST = $(FINAL_NETLIST)
@@ -193,6 +194,8 @@ netlist-sims:
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=slow
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=fast
 	$(MAKE) scan-capture
+	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=slow
+	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=fast
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
 
 equivalence: $(EQUIVALENCE_DIR)/pass
