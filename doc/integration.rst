@@ -222,3 +222,112 @@ View                                    Content
 
 The constraints are described in ``doc/constraints.rst``. Scan chain c enters
 at ``link_i[4c]`` and leaves at ``dout_o[c]`` with ``test_mode_i`` high.
+
+Production test
+---------------
+
+The chip is tested in three modes besides its functional one. Two pins select
+them, and the module ties both low.
+
+=============== ================= =============== ====================================
+Mode            ``test_mode_i``   ``scan_en_i``   ``clk_i``
+=============== ================= =============== ====================================
+functional      0                 0               120 MHz
+BIST            0                 0               120 MHz, run started through the TAP
+scan shift      1                 1               25 MHz (40 ns) or slower
+scan capture    1                 0               one rising edge
+=============== ================= =============== ====================================
+
+In test mode ``clk_i`` clocks every scan flop, the link and SPI clocks
+included, and the core, link and SPI resets are held inactive whatever
+``rst_ni`` does. ``fe_clk_o`` and ``dclk_o`` stay low. ``trst_ni`` is held low
+through the scan test, so that the boundary-scan register stays off the
+output pads. The tester drives and strobes the pads as the Interface chapter
+gives for test mode (section Ports).
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains hold 10,938 flops and 13 lockup latches. The 167 flops of
+the TAP are on no chain. Chains 1 and 5 each hold a group of falling-edge
+flops behind a rising-to-falling lockup latch, and such a group shifts in one
+cycle fewer than it has flops. A bit driven before rising edge n therefore
+reaches ``dout_o[c]`` before rising edge n plus the chain's shift cycles, and
+1,368 cycles (54.7 us at 40 ns) load or unload every chain.
+
+======= =============== ============= ====== ============== ============
+Chain   Scan input      Scan output   Flops  Lockup latches Shift cycles
+======= =============== ============= ====== ============== ============
+0       ``link_i[0]``   ``dout_o[0]`` 1,368  1              1,368
+1       ``link_i[4]``   ``dout_o[1]`` 1,367  4              1,366
+2       ``link_i[8]``   ``dout_o[2]`` 1,367  1              1,367
+3       ``link_i[12]``  ``dout_o[3]`` 1,367  1              1,367
+4       ``link_i[16]``  ``dout_o[4]`` 1,368  1              1,368
+5       ``link_i[20]``  ``dout_o[5]`` 1,367  3              1,366
+6       ``link_i[24]``  ``dout_o[6]`` 1,367  1              1,367
+7       ``link_i[28]``  ``dout_o[7]`` 1,367  1              1,367
+======= =============== ============= ====== ============== ============
+
+The other link inputs, ``trig_i`` and ``spi_mosi_i`` are ordinary inputs in
+capture and may carry pattern bits.
+
+Capture
+~~~~~~~
+
+A pattern is applied as follows:
+
+1. With ``test_mode_i`` and ``scan_en_i`` high, shift 1,368 cycles with chain
+   c's bits on ``link_i[4c]``.
+2. After the last shift edge, drive ``scan_en_i`` low in the input window.
+   The next rising edge of ``clk_i`` is the capture edge. The falling-edge
+   flops capture at the falling edge half a cycle before it.
+3. Drive ``scan_en_i`` high in the window after the capture edge. The strobe
+   before the next rising edge shows the last flop of each chain, and the
+   following strobes show the rest of the response while the next pattern is
+   shifted in.
+
+No test pattern set is delivered with the chip. The expected response of a
+pattern is taken from a simulation of the routed netlist. The read-data
+registers of the SRAM wrappers capture the macros' outputs, which are
+unknown until the macro has been written, so their bits must be masked (16
+bits of chain 4 in the simulated pattern). ``make scan-capture`` runs one
+seeded pattern on the stitched and the routed netlist and requires the two
+responses to be equal.
+
+BIST
+~~~~
+
+The BIST runs in functional mode at 120 MHz after a normal reset, with TCK at
+10 MHz or slower. The instructions and their registers are listed in the
+Interface chapter (sections Test access port and BIST).
+
+1. Reset the chip with ``rst_ni`` as for functional use (Interface chapter,
+   section Resets), with ``trig_i`` low.
+2. Load ``BIST_START`` and shift a 1 through Shift-DR. Update-DR requests the
+   run.
+3. Load ``BIST_STATUS`` and repeat Capture-DR and Shift-DR until done (bit 1)
+   is set.
+4. For each macro code 0 to 10, load ``BIST_SELECT`` and shift the code, then
+   load ``BIST_RESULT`` and shift out its 78 bits.
+
+A good chip ends with ``BIST_STATUS`` at ``010`` (done, no fail) and every
+``BIST_RESULT`` zero. A failing macro sets bit 77 of its result, and the
+other fields give the first failing address, March element, operation and
+bits. The run ends within 6,000 ``clk_i`` cycles of the rise of
+``A_BIST_EN``. In simulation of the routed netlist the capture that showed
+done came 5,250 cycles after Update-DR of ``BIST_START``, a figure that also
+holds both synchronizers and one polling interval.
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+================ =============================================== =====================================
+Test             Pass condition                                  Routed netlist in simulation
+================ =============================================== =====================================
+scan shift       every chain returns every bit after its shift   pass with no delays, and with the
+                 cycles                                          slow and fast corners' delays
+scan capture     response equals the simulated response,         pass, equal to the stitched netlist
+                 masked bits excepted                            in all 10,936 captured bits
+BIST             ``BIST_STATUS`` ``010``, all 11 results zero,   pass, done seen 5,250 cycles after
+                 done within 6,000 cycles                        the request
+================ =============================================== =====================================
