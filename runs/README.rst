@@ -29,6 +29,8 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `equivalence_two_steps`_      equivalence                                                     2,029.86 um           72,109
 `filled_pass`_                sign-off           0.000     0.000      0.082    0        0     2,029.86 um, 55.86%   72,109
 `views`_                      hand-off views     0.000     0.000      0.082                   2,029.86 um, 55.86%   72,109
+`netlist_results`_            routed netlist,
+                              scan and BIST
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -48,3 +50,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _equivalence_two_steps: equivalence_two_steps.rst
 .. _filled_pass: filled_pass.rst
 .. _views: views.rst
+.. _netlist_results: netlist_results.rst
