@@ -139,7 +139,7 @@ $(FINAL_NETLIST) $(FINAL_DIR)/$(TOP).def: $(FINAL_GDS)
 # delays of the routed chip at each corner, for the scan shift with delays
 SDF_FILES = $(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/$(TOP).$(corner).sdf)
 
-$(FINAL_DIR)/$(TOP).%.sdf: $(ROUTE_DB) flow/sdf.tcl
+$(FINAL_DIR)/$(TOP).%.sdf: $(ROUTE_DB) flow/sdf.tcl $(SDF_TOOL_FILES)
 	$(call run_sdf,$*)
 
 sdf: $(SDF_FILES)

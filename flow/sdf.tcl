@@ -12,6 +12,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef [file join $route $::env(TOP).spef]
 
-# Arcs that the shift mode's case analysis turns off are written too, so that
-# one file serves shift and capture.
-write_sdf -divider . -compute_unused_arcs [file join [stage_dir final] $::env(TOP).$corner.sdf]
+source tools/write_sdf.tcl
+write_corner_sdf [file join [stage_dir final] $::env(TOP).$corner.sdf]

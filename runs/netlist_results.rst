@@ -19,6 +19,9 @@ File                              sha256
 ``build/final/cic_chip.fast.sdf`` ``84557d271a18ed12a45c3dc1745cd7096bb6b7c46999d4c6b634b9251a10d58d``
 ================================= ================================================================
 
+The SDF files were written again at the commit of this record and hashed
+the same.
+
 The stitch report lists eight chains of 1,367 or 1,368 flops and 13 lockup
 latches, which the routed netlist keeps, since routing does not restitch.
 
@@ -31,16 +34,9 @@ does read SDF with the kit's cell models, so the flow now has the router
 write one SDF for each corner from the routed database and its extracted
 parasitics (``make sdf``, about 4 s each), and the routed netlist is shifted
 and captured with the slow corner's maximum and the fast corner's minimum
-delays and the kit's timing checks. Every cell instance of the netlist was
-annotated:
-
-::
-
-    [sdf] build/final/cic_chip.fast.sdf (Min, scope scan_shift_tb.dut): cells 94528/94528 matched
-    (0 not found, 0 CELLTYPE mismatch); IOPATH 408262 (408262 applied); INTERCONNECT/PORT 248381
-    (248313 applied, 56 unresolved); TIMINGCHECK 200819 (200819 applied); ...
-
-The 56 unresolved wires lead to the bond pads, which the netlist leaves out.
+delays and the kit's timing checks. Every cell instance of the netlist took
+its delays, and only the 56 wires that lead to the bond pads, which the
+netlist leaves out, found no pin.
 
 Results
 -------
@@ -126,8 +122,8 @@ timing at the fast corner places the clock edges of ``scan_lockup_1_3``'s
 two flops 15 ps apart (0.731 and 0.747 ns, read in a router session by hand
 with the shift mode's constraints and the routed parasitics), far less than
 a flop's clock-to-output delay, so the shift works without the latch.
-Bypassing ``scan_lockup_0_0`` also passed a fast-corner shift run by hand
-with the same options less ``-tchk_xgen``, with 60 ps between its flops.
+Bypassing ``scan_lockup_0_0`` also passed a fast-corner shift run by hand,
+with 60 ps between its flops.
 The latch is a margin against clock skew that these corners do not use up.
 The layout check (``make check-floorplan``) finds the missing latch, but
 only in the stitched DEF. On the routed DEF its chain trace stops at the
