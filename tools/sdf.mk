@@ -1,3 +1,5 @@
+SDF_TOOL_FILES = tools/write_sdf.tcl tools/sdf.mk
+
 # $(1) is the corner: one session of flow/sdf.tcl on the routed database
 define run_sdf
 	@mkdir -p $(FINAL_DIR)
