@@ -70,6 +70,9 @@
       "tb/tb_clock_monitor.sv",
       "tb/tb_spi_host.sv",
       "tb/tb_tap_host.sv",
+      "tb/sram_fault_pkg.sv",
+      "tb/sram_fault.sv",
+      "tb/tb_bist_faults.sv",
       "tb/cic_tb.sv"
     ],
     "inc": [],
@@ -85,6 +88,7 @@
       "+test=clusters",
       "+test=pressure",
       "+test=bist",
+      "+test=bist_faults",
       "+test=spi",
       "+test=tap",
       "+test=resets",

@@ -137,6 +137,8 @@ module cic_tb;
     .pads        (pads)
   );
 
+  tb_bist_faults u_faults ();
+
   // machine clock
   // the count moves before the edge, so a process woken by the edge reads its number
   always @(posedge clk) begin
@@ -1273,6 +1275,7 @@ module cic_tb;
       "tap": deadline = 3.0 * reset_length + 1.0e6;
       "resets": deadline = 27.0 * reset_length + 2.0e6;
       "bist": deadline = reset_length + 1.0e6;
+      "bist_faults": deadline = reset_length + 1.0e6;
       default: deadline = reset_length + 2.0e5;
     endcase
     if (loaded)
@@ -1293,6 +1296,10 @@ module cic_tb;
         "random", "bursts", "overflow": run_case_test();
         "clusters", "pressure": run_two_cases();
         "bist": run_bist_test();
+        "bist_faults": begin
+          power_up();
+          u_faults.run();
+        end
         "spi": run_spi();
         "tap": run_tap();
         "resets": run_resets();
