@@ -1,8 +1,9 @@
 BIST_SIM_DIR = $(BUILD_DIR)/bist_sim
-BIST_SIM_BENCH = tb/tb_pkg.sv tb/tb_tap_host.sv tb/bist_netlist_tb.sv
+BIST_SIM_BENCH = tb/tb_pkg.sv tb/sram_fault_pkg.sv tb/sram_fault.sv tb/tb_tap_host.sv tb/bist_netlist_tb.sv
 BIST_SIM_THREADS = 4
 BIST_SIM_SEED = 1
 BIST_SIM_WALL = 300
+BIST_SIM_PLUSARGS =
 
 # kit models of the cells, pads and SRAMs of the netlist
 BIST_SIM_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -22,7 +23,7 @@ define run_bist_sim
 	@timeout $(BIST_SIM_WALL) poppy sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
 	  --threads $(BIST_SIM_THREADS) --build-threads $(BIST_SIM_THREADS) --seed $(BIST_SIM_SEED) \
 	  $(foreach model,$(BIST_SIM_MODELS),-v $(model)) $(1) $(BIST_SIM_BENCH) \
-	  --top bist_netlist_tb > $(BIST_SIM_DIR)/sim.log 2>&1; \
+	  --top bist_netlist_tb $(BIST_SIM_PLUSARGS) > $(BIST_SIM_DIR)/sim.log 2>&1; \
 	  status=$$?; grep -v '^pass: ' $(BIST_SIM_DIR)/sim.log | tail -40; \
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(BIST_SIM_DIR)/sim.log
 endef
