@@ -34,9 +34,10 @@ include tools/scan_shift.mk
 include tools/bist_sim.mk
 include tools/scan_capture.mk
 include tools/sdf.mk
+include tools/bench_sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims bench-sim equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -187,8 +188,8 @@ BIST_SIM_NETLIST = $(FINAL_NETLIST)
 bist-sim: $(BIST_SIM_NETLIST)
 	$(call run_bist_sim,$(BIST_SIM_NETLIST))
 
-# Scan shift, scan capture and BIST on the routed netlist. Routing does not restitch, so the stitch report
-# still gives its chains.
+# Scan shift, scan capture and BIST on the routed netlist, BIST also with faults in two macros.
+# Routing does not restitch, so the stitch report still gives its chains.
 netlist-sims:
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=slow
@@ -197,6 +198,13 @@ netlist-sims:
 	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=slow
 	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=fast
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST) BIST_SIM_PLUSARGS=+faults BIST_SIM_DIR=$(BUILD_DIR)/bist_sim_faults
+
+# one run of the testbench on the RTL in the simulator
+BENCH_SIM_TEST = bist_faults
+
+bench-sim:
+	$(call run_bench_sim,$(BENCH_SIM_TEST))
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 

@@ -100,7 +100,7 @@ module bist_netlist_tb;
   endfunction
 
   function automatic void finish();
-    result(errors == 0, $sformatf("TAP host saw %0d errors", errors));
+    result(errors == 0, $sformatf("TAP host and fault injectors saw %0d errors", errors));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("BENCH PASS");
@@ -154,10 +154,33 @@ module bist_netlist_tb;
   logic [77:0] macro_result;
   logic [3:0] previous_select;
   int clean_macros;
+  int seed;
+  bit faults;
+  logic [2:0] final_status;
+  sram_fault_pkg::expected_t expected [MACROS];
 
   initial begin
+    faults = $test$plusargs("faults");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
     wait (release_time > 0.0);
     #(edge_time(release_edge + SETTLE_CYCLES) - $realtime);
+
+    // faults in one 256x64 and one 512x32 macro, with the first failure that March C- must find in each
+    final_status = 3'b010;
+    if (faults) begin
+      sram_fault_pkg::draw_pair();
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (!sram_fault_pkg::present[macro])
+          result(0, $sformatf("fault injector found in %s", macro_names[macro]));
+        expected[macro] = sram_fault_pkg::march_expected(macro);
+        if (expected[macro].fail) begin
+          final_status = 3'b110;
+          $display("%s must hold %s", macro_names[macro], sram_fault_pkg::expected_text(expected[macro]));
+        end
+      end
+    end
 
     // idle status after reset
     u_tap.instruction(BIST_STATUS);
@@ -202,7 +225,7 @@ module bist_netlist_tb;
     result(finished && cycles < CYCLE_LIMIT,
            $sformatf("BIST took at most %0d clk_i cycles%s, limit %0d", cycles, finished ? "" : " and did not finish",
                      CYCLE_LIMIT));
-    result(status === 3'b010, $sformatf("BIST_STATUS at the end is %b, expected 010 (done, no fail)", status));
+    result(status === final_status, $sformatf("BIST_STATUS at the end is %b, expected %b", status, final_status));
     result(busy_seen, "BIST_STATUS showed busy during the run");
     result(running_cycles >= MARCH_CYCLES,
            $sformatf("BIST not done for at least the %0d cycles of March C- on 512 words (%0d seen)",
@@ -221,7 +244,11 @@ module bist_netlist_tb;
       u_tap.instruction(BIST_RESULT);
       u_tap.dr_scan(78, 256'd0, data_out);
       macro_result = data_out[77:0];
-      if ($isunknown(macro_result)) begin
+      if (faults) begin
+        result(sram_fault_pkg::result_matches(macro_result, expected[macro]),
+               $sformatf("macro %0d (%s) holds %s, expected %s", macro, macro_names[macro],
+                         sram_fault_pkg::result_text(macro_result), sram_fault_pkg::expected_text(expected[macro])));
+      end else if ($isunknown(macro_result)) begin
         $display("macro %0d (%s): result unknown, %b", macro, macro_names[macro], macro_result);
       end else if (macro_result[77]) begin
         $display("macro %0d (%s): failed at address %0d, element %0d, operation %0d, bits %h", macro,
@@ -233,7 +260,8 @@ module bist_netlist_tb;
         clean_macros++;
       end
     end
-    result(clean_macros == MACROS, $sformatf("%0d of %0d macros pass", clean_macros, MACROS));
+    if (!faults)
+      result(clean_macros == MACROS, $sformatf("%0d of %0d macros pass", clean_macros, MACROS));
 
     finish();
   end
