@@ -71,7 +71,7 @@
       "tb/tb_spi_host.sv",
       "tb/tb_tap_host.sv",
       "tb/sram_fault_pkg.sv",
-      "tb/sram_fault.sv",
+      "tb/march_model_pkg.sv",
       "tb/tb_bist_faults.sv",
       "tb/cic_tb.sv"
     ],

@@ -157,7 +157,7 @@ module bist_netlist_tb;
   int seed;
   bit faults;
   logic [2:0] final_status;
-  sram_fault_pkg::expected_t expected [MACROS];
+  march_model_pkg::expected_t expected [MACROS];
 
   initial begin
     faults = $test$plusargs("faults");
@@ -170,14 +170,14 @@ module bist_netlist_tb;
     // faults in one 256x64 and one 512x32 macro, with the first failure that March C- must find in each
     final_status = 3'b010;
     if (faults) begin
-      sram_fault_pkg::draw_pair();
+      march_model_pkg::draw_pair();
       for (int macro = 0; macro < MACROS; macro++) begin
         if (!sram_fault_pkg::present[macro])
           result(0, $sformatf("fault injector found in %s", macro_names[macro]));
-        expected[macro] = sram_fault_pkg::march_expected(macro);
+        expected[macro] = march_model_pkg::march_expected(macro);
         if (expected[macro].fail) begin
           final_status = 3'b110;
-          $display("%s must hold %s", macro_names[macro], sram_fault_pkg::expected_text(expected[macro]));
+          $display("%s must hold %s", macro_names[macro], march_model_pkg::expected_text(expected[macro]));
         end
       end
     end
@@ -245,9 +245,9 @@ module bist_netlist_tb;
       u_tap.dr_scan(78, 256'd0, data_out);
       macro_result = data_out[77:0];
       if (faults) begin
-        result(sram_fault_pkg::result_matches(macro_result, expected[macro]),
+        result(march_model_pkg::result_matches(macro_result, expected[macro]),
                $sformatf("macro %0d (%s) holds %s, expected %s", macro, macro_names[macro],
-                         sram_fault_pkg::result_text(macro_result), sram_fault_pkg::expected_text(expected[macro])));
+                         march_model_pkg::result_text(macro_result), march_model_pkg::expected_text(expected[macro])));
       end else if ($isunknown(macro_result)) begin
         $display("macro %0d (%s): result unknown, %b", macro, macro_names[macro], macro_result);
       end else if (macro_result[77]) begin

@@ -1,6 +1,7 @@
 module tb_bist_faults;
   import tb_pkg::*;
   import sram_fault_pkg::*;
+  import march_model_pkg::*;
 
   localparam logic [3:0] BIST_START = 4'b1000;
   localparam logic [3:0] BIST_STATUS = 4'b1001;
