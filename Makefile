@@ -198,7 +198,8 @@ netlist-sims:
 	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=slow
 	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=fast
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST) BIST_SIM_PLUSARGS=+faults BIST_SIM_DIR=$(BUILD_DIR)/bist_sim_faults
+	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST) BIST_SIM_PLUSARGS=+faults BIST_SIM_MACRO_MODELS=tb/sram_models.sv \
+	  BIST_SIM_DIR=$(BUILD_DIR)/bist_sim_faults
 
 # one run of the testbench on the RTL in the simulator
 BENCH_SIM_TEST = bist_faults
