@@ -176,7 +176,7 @@ package march_model_pkg;
     if (!expected.fail)
       return "pass";
     address_text = $sformatf("%0d", expected.address);
-    if (expected.either_order)
+    if (expected.either_order && expected.down_address != expected.address)
       address_text = $sformatf("%0d (bits %h) or %0d", expected.address, expected.bits, expected.down_address);
     return $sformatf("address %s, element %0d, operation %0d, bits %h", address_text, expected.element, expected.op,
                      expected.either_order ? expected.down_bits : expected.bits);
