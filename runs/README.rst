@@ -31,6 +31,8 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `views`_                      hand-off views     0.000     0.000      0.082                   2,029.86 um, 55.86%   72,109
 `netlist_results`_            routed netlist,
                               scan and BIST
+`bist_faults`_                bench, mutants,
+                              BIST
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -51,3 +53,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _filled_pass: filled_pass.rst
 .. _views: views.rst
 .. _netlist_results: netlist_results.rst
+.. _bist_faults: bist_faults.rst
