@@ -30,11 +30,13 @@ package sram_fault_pkg;
     logic        aggressor_start;
   } fault_t;
 
-  // fault table, read by the injectors at every falling clock edge
+  // Fault table, read by the injectors at every falling clock edge. The counts and flags start
+  // at zero explicitly, because a gate-level run from random or all-ones starts fills every
+  // variable that has no initial value.
   fault_t faults [MACROS][MACRO_FAULTS];
-  int     fault_count [MACROS];
+  int     fault_count [MACROS] = '{default: 0};
   int     generation = 0;
-  bit     present [MACROS];
+  bit     present [MACROS] = '{default: 0};
 
   string macro_names [MACROS] = '{"hit-map buffer 0", "hit-map buffer 1", "hit-map buffer 2", "hit-map buffer 3",
                                   "hit-map buffer 4", "hit-map buffer 5", "hit-map buffer 6", "hit-map buffer 7",
