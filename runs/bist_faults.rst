@@ -188,7 +188,11 @@ Not checked
 
 * The sign-off's gate-level runs of the bench (gatesim) were not run, so
   ``bist_faults`` has not been run on the synthesized netlist or from the
-  sign-off's random starts. Coverage was not rerun.
+  sign-off's random starts. The fault counts and injector flags were given
+  initial values for those starts. The sign-off's bench binary run with
+  ``+verilator+rand+reset+1`` and ``+2`` stops at time 0 on the RTL
+  assertion ``a_one_arrival`` in every run tried (bist_faults, bist,
+  smoke), before any fault is armed. Coverage was not rerun.
 * The bench has 12 runs, the most that the sign-off takes, and its runs
   took 86 s in all beside each other (aim 40 s), of which ``bist_faults``
   took 4.6 s.
