@@ -73,10 +73,10 @@ Results
 -------
 
 The bench run ``test=bist_faults`` with seed 1, in Verilator in the sign-off
-(commit fb4be0a, ``signoff run signoff/cic.toml --only design,bench -j 4``),
-drew these faults. Every ``BIST_RESULT`` equalled the model, every macro
-without a fault read zero, and ``BIST_STATUS`` and ``STATUS`` bits 4:2 read
-``110`` after each run.
+(commit fb4be0a, ``signoff run signoff/cic.toml --only design,bench -j 4``,
+and the same lines on commit ee70cbf), drew these faults. Every
+``BIST_RESULT`` equalled the model, every macro without a fault read zero,
+and ``BIST_STATUS`` and ``STATUS`` bits 4:2 read ``110`` after each run.
 
 =========== ================= ================================================ ========================
 BIST run    Macro             Fault                                            Held (address, element,
