@@ -126,6 +126,11 @@ address 20 sets bit 5 at 213. The simulator runs on the RTL start the
 registers at zero and leave the assertions out, as the macro access count
 does. The netlist runs start from unknown registers and SRAM words.
 
+The sign-off's macro check, which holds each macro's LEF, Liberty and model
+to the same pins, passed 11 of 11 with the testbench's models on the routed
+layout of commit 826a9e6 (commit 1d2232c, ``signoff run signoff/cic.toml
+--only macros -j 4 -D layout=...``).
+
 Checks seen to fail
 -------------------
 
