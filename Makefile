@@ -20,6 +20,7 @@ CTS_DB = $(BUILD_DIR)/cts/$(TOP).odb
 ROUTE_DB = $(BUILD_DIR)/route/$(TOP).odb
 FINAL_DIR = $(BUILD_DIR)/final
 FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
+FINAL_NOFILL_GDS = $(FINAL_DIR)/$(TOP).nofill.gds
 FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 MODE_SDCS = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
@@ -122,9 +123,10 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(call run_timing,route,extraction)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS))
+	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl scripts/fill.py $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS))
 
-# the seal ring follows the die outline of the routed DEF
+# the seal ring follows the die outline of the routed DEF, and the fill is
+# added to the GDS that the final stage writes without it
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	@mkdir -p $(FINAL_DIR)
 	@awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f\n", ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
@@ -132,6 +134,8 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) $$(cat $(FINAL_DIR)/die.args) \
 	  -rd output=$(abspath $(FINAL_DIR))/seal.gds > $(FINAL_DIR)/seal.log 2>&1 || { tail -20 $(FINAL_DIR)/seal.log; exit 1; }
 	$(call run_layout,final)
+	python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_GDS) --jobs $(THREADS) \
+	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
 	EXPORT_DEF=$(FINAL_DIR)/$(TOP).def EXPORT_DB=$(FINAL_DIR)/$(TOP).odb \
 	  openroad -no_init -exit flow/export.tcl > $(FINAL_DIR)/export.log 2>&1 || { tail -20 $(FINAL_DIR)/export.log; exit 1; }
 

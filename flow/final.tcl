@@ -7,6 +7,6 @@ write_def $out/$::env(TOP).def
 write_verilog -remove_cells [concat $::env(IO_CORNER) $::env(IO_FILLERS) $::env(IO_BONDPAD) $::env(FILL_CELLS)] \
   $out/$::env(TOP).v
 
-# layout with seal ring and metal fill
+# layout with the seal ring and without fill, which scripts/fill.py adds
 source tools/write_gds.tcl
-write_chip_gds $out/$::env(TOP).gds $out/seal.gds
+write_chip_gds $out/$::env(TOP).nofill.gds $out/seal.gds

@@ -352,8 +352,11 @@ def main():
     layout.read(args.input)
     top = layout.top_cell()
     fill_name = top.name + "_FILL"
-    if layout.cell(fill_name) is not None:
-        sys.exit(f"{args.input} already holds {fill_name}")
+    for job in JOBS:
+        for spec in job["fill"].values():
+            index = layer_index(spec)
+            if index is not None and not db.RecursiveShapeIterator(layout, top, index).at_end():
+                sys.exit(f"{args.input} already holds fill on {spec[0]}/{spec[1]}")
     classify()
     print(f"read {args.input} in {time.time() - start:.0f} s: "
           f"{sum(1 for kind, _ in kinds.values() if kind == 'hard')} hard cell masters", flush=True)
