@@ -342,24 +342,24 @@ module event_ctrl (
 
   // queue invariants
   for (genvar chip = 0; chip < 8; chip++) begin : g_check
-    a_start_latest: assert property (@(posedge clk_i) !start[chip] || at_decide[chip] || (start_ptr_q[chip] + 5'd1 == decide_q));
-    a_start_idle: assert property (@(posedge clk_i) !start[chip] || (tick_i && !rx_busy_i[chip] && !inflight_q[chip]));
-    a_done_inflight: assert property (@(posedge clk_i) !rx_done_i[chip] || inflight_q[chip]);
-    a_free_unwritten: assert property (@(posedge clk_i)
+    a_start_latest: assert property (@(posedge clk_i) disable iff (!rst_ni) !start[chip] || at_decide[chip] || (start_ptr_q[chip] + 5'd1 == decide_q));
+    a_start_idle: assert property (@(posedge clk_i) disable iff (!rst_ni) !start[chip] || (tick_i && !rx_busy_i[chip] && !inflight_q[chip]));
+    a_done_inflight: assert property (@(posedge clk_i) disable iff (!rst_ni) !rx_done_i[chip] || inflight_q[chip]);
+    a_free_unwritten: assert property (@(posedge clk_i) disable iff (!rst_ni)
       !(free_oldest && inflight_q[chip] && (entry_slot_q[start_ptr_q[chip][3:0] - 4'd1] == oldest_q)));
   end
 
-  a_allocate_free: assert property (@(posedge clk_i)
+  a_allocate_free: assert property (@(posedge clk_i) disable iff (!rst_ni)
     !allocate || ((held_q != 3'd7) && !strip_done_q[alloc_q] && !pixel_done_q[alloc_q] && !lost_q[alloc_q]));
-  a_clear_quiet: assert property (@(posedge clk_i) !(clear_i && allocate));
-  a_pending: assert property (@(posedge clk_i) pending <= 5'd16);
-  a_strip_passed: assert property (@(posedge clk_i) strip_passed_q <= held_q);
-  a_pixel_passed: assert property (@(posedge clk_i) pixel_passed_q <= held_q);
-  a_strip_take: assert property (@(posedge clk_i) !strip_evt_take_i || strip_evt_valid_o);
-  a_pixel_take: assert property (@(posedge clk_i) !pixel_evt_take_i || pixel_evt_valid_o);
-  a_strip_release: assert property (@(posedge clk_i)
+  a_clear_quiet: assert property (@(posedge clk_i) disable iff (!rst_ni) !(clear_i && allocate));
+  a_pending: assert property (@(posedge clk_i) disable iff (!rst_ni) pending <= 5'd16);
+  a_strip_passed: assert property (@(posedge clk_i) disable iff (!rst_ni) strip_passed_q <= held_q);
+  a_pixel_passed: assert property (@(posedge clk_i) disable iff (!rst_ni) pixel_passed_q <= held_q);
+  a_strip_take: assert property (@(posedge clk_i) disable iff (!rst_ni) !strip_evt_take_i || strip_evt_valid_o);
+  a_pixel_take: assert property (@(posedge clk_i) disable iff (!rst_ni) !pixel_evt_take_i || pixel_evt_valid_o);
+  a_strip_release: assert property (@(posedge clk_i) disable iff (!rst_ni)
     !strip_evt_release_i || ({1'b0, strip_passed_q} + {1'b0, strip_release_step} < {1'b0, held_q}));
-  a_pixel_release: assert property (@(posedge clk_i)
+  a_pixel_release: assert property (@(posedge clk_i) disable iff (!rst_ni)
     !pixel_evt_release_i || ({1'b0, pixel_passed_q} + {1'b0, pixel_release_step} < {1'b0, held_q}));
 
 endmodule

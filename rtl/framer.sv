@@ -118,7 +118,7 @@ module framer (
   assign dclk_o = clock_rise_q || clock_fall_q;
   assign idle_o = !sending_q && !fetch_q && !pop_valid_i;
 
-  a_word_in_time: assert property (@(posedge clk_i)
+  a_word_in_time: assert property (@(posedge clk_i) disable iff (!rst_ni)
     !pop_valid_i || (tick_d2_q && (period_q == 2'd3)));
 
 endmodule

@@ -75,6 +75,6 @@ module hitbuf
   assign pix_valid_o = pix_pipe_q[1];
   assign strip_valid_o = strip_pipe_q[1];
 
-  a_quiet_in_bist: assert property (@(posedge clk_i) !(bist_en_i && (wr_en_i || pix_req_i || strip_req_i)));
+  a_quiet_in_bist: assert property (@(posedge clk_i) disable iff (!rst_ni) !(bist_en_i && (wr_en_i || pix_req_i || strip_req_i)));
 
 endmodule

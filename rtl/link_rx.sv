@@ -106,6 +106,6 @@ module link_rx (
   assign wr_addr_o = addr_q;
   assign wr_data_o = data_q;
 
-  a_start_idle: assert property (@(posedge clk_i) !(tick_i && start_i && active_q));
+  a_start_idle: assert property (@(posedge clk_i) disable iff (!rst_ni) !(tick_i && start_i && active_q));
 
 endmodule

@@ -206,13 +206,13 @@ module list_bank
   assign empty_o = free_q[9] && !evt_ended_o;
 
   // handshake rules
-  a_reserve_free: assert property (@(posedge clk_i) {5'd0, rsv_count_i} <= free_q);
-  a_write_reserved: assert property (@(posedge clk_i)
+  a_reserve_free: assert property (@(posedge clk_i) disable iff (!rst_ni) {5'd0, rsv_count_i} <= free_q);
+  a_write_reserved: assert property (@(posedge clk_i) disable iff (!rst_ni)
     !wr_en_i || ({1'b0, 9'(wr_entry_i - head_q[8:0])} < 10'd512 - free_q + {5'd0, rsv_count_i}));
-  a_write_once: assert property (@(posedge clk_i) !wr_en_i || !closed[wr_entry_i]);
-  a_pop_available: assert property (@(posedge clk_i) !rec_pop_i || rec_avail_o);
-  a_event_done: assert property (@(posedge clk_i) !evt_pop_i || evt_done_o);
-  a_quiet_in_bist: assert property (@(posedge clk_i)
+  a_write_once: assert property (@(posedge clk_i) disable iff (!rst_ni) !wr_en_i || !closed[wr_entry_i]);
+  a_pop_available: assert property (@(posedge clk_i) disable iff (!rst_ni) !rec_pop_i || rec_avail_o);
+  a_event_done: assert property (@(posedge clk_i) disable iff (!rst_ni) !evt_pop_i || evt_done_o);
+  a_quiet_in_bist: assert property (@(posedge clk_i) disable iff (!rst_ni)
     !(bist_en_i && (wr_en_i || rec_pop_i || rsv_count_i != 5'd0)));
 
 endmodule

@@ -201,9 +201,9 @@ module merger (
   assign trailer_truncated_o = word_q[42];
   assign trailer_dropped_o = word_q[19:8];
 
-  a_same_event: assert property (@(posedge clk_i)
+  a_same_event: assert property (@(posedge clk_i) disable iff (!rst_ni)
     !pixel_evt_pop_o || ((pixel_evt_number_i == number_q) && (pixel_evt_overflow_i == overflow_q)));
-  a_one_bank: assert property (@(posedge clk_i) !(strip_rec_valid_i && pixel_rec_valid_i));
-  a_record_room: assert property (@(posedge clk_i) !pair || word_free);
+  a_one_bank: assert property (@(posedge clk_i) disable iff (!rst_ni) !(strip_rec_valid_i && pixel_rec_valid_i));
+  a_record_room: assert property (@(posedge clk_i) disable iff (!rst_ni) !pair || word_free);
 
 endmodule

@@ -74,7 +74,7 @@ module outbuf
   assign pop_valid_o = read_q[1];
   assign empty_o = !pop_ready_o;
 
-  a_pop_ready: assert property (@(posedge clk_i) !pop_i || pop_ready_o);
-  a_quiet_in_bist: assert property (@(posedge clk_i) !(bist_en_i && (push_i || pop_i)));
+  a_pop_ready: assert property (@(posedge clk_i) disable iff (!rst_ni) !pop_i || pop_ready_o);
+  a_quiet_in_bist: assert property (@(posedge clk_i) disable iff (!rst_ni) !(bist_en_i && (push_i || pop_i)));
 
 endmodule

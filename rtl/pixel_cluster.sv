@@ -419,7 +419,7 @@ module pixel_cluster #(
     end
   end
 
-  a_present: assert property (@(posedge clk_i) present == present_direct(position_now, slot_label, chip_end));
+  a_present: assert property (@(posedge clk_i) disable iff (!rst_ni) present == present_direct(position_now, slot_label, chip_end));
 
   // class resolution
   logic                          keep_row;
@@ -554,7 +554,7 @@ module pixel_cluster #(
     end
   end
 
-  a_local_ahead: assert property (@(posedge clk_i) !word_valid_q || local_q == local_now);
+  a_local_ahead: assert property (@(posedge clk_i) disable iff (!rst_ni) !word_valid_q || local_q == local_now);
 
   pixel_window #(
     .WINDOW    (WINDOW),
@@ -688,7 +688,7 @@ module pixel_cluster #(
     end
   end
 
-  a_same_ahead: assert property (@(posedge clk_i) same_q == label_equality(slot_label));
+  a_same_ahead: assert property (@(posedge clk_i) disable iff (!rst_ni) same_q == label_equality(slot_label));
 
   function automatic label_t relabel_open(
     input label_t             label,

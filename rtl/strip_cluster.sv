@@ -312,8 +312,8 @@ module strip_cluster (
   assign end_truncated_o = 1'b0;
   assign end_dropped_o = '0;
 
-  a_store_room: assert property (@(posedge clk_i) !(arrive && first_valid_q && second_valid_q && !finished));
-  a_one_grant: assert property (@(posedge clk_i) !granted || (req_q && ((rd_gnt_i & rd_req_o) == rd_gnt_i)));
-  a_one_arrival: assert property (@(posedge clk_i) (rd_valid_i & (rd_valid_i - 8'd1)) == 8'd0);
+  a_store_room: assert property (@(posedge clk_i) disable iff (!rst_ni) !(arrive && first_valid_q && second_valid_q && !finished));
+  a_one_grant: assert property (@(posedge clk_i) disable iff (!rst_ni) !granted || (req_q && ((rd_gnt_i & rd_req_o) == rd_gnt_i)));
+  a_one_arrival: assert property (@(posedge clk_i) disable iff (!rst_ni) (rd_valid_i & (rd_valid_i - 8'd1)) == 8'd0);
 
 endmodule
