@@ -43,14 +43,18 @@ module cic_tb;
   logic rst_n = 1'b1;
   logic trst_n = 1'b1;
 
-  // both resets fall just after time zero, so that flops with an asynchronous reset see an edge
+  // Both resets fall just after time zero, so that flops with an asynchronous reset see an edge. Test
+  // mode holds the internal resets inactive until then, so they fall from a known level too, because a
+  // simulator acts on an asynchronous reset only at its edge.
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b1;
+
   initial begin
     #(0.5);
     rst_n = 1'b0;
     trst_n = 1'b0;
+    test_mode = 1'b0;
   end
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
 
   // trigger seen by the chip alone
   logic stray_trigger = 1'b0;
@@ -153,7 +157,9 @@ module cic_tb;
     if (phase == 1)
       mclk = 1'b0;
 
+  // the first rising edge comes after the resets fall, so no edge samples the random start state
   task automatic clock_generator();
+    #(1.0);
     forever begin
       clk = 1'b1;
       #(clk_high);

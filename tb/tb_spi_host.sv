@@ -10,7 +10,7 @@ module tb_spi_host (
   localparam realtime HALF = 50.0;
 
   logic frame_sclk = 1'b0;
-  logic frame_cs_n = 1'b1;
+  logic frame_cs_n = 1'b0;
   logic frame_mosi = 1'b0;
 
   // the boundary-scan tests drive the pads directly
@@ -18,6 +18,11 @@ module tb_spi_host (
   logic manual_sclk = 1'b0;
   logic manual_cs_n = 1'b1;
   logic manual_mosi = 1'b0;
+
+  // The chip select rises with the resets, because the bit count and the read register are cleared by
+  // its level and a simulator acts on an asynchronous reset only at its edge.
+  initial
+    #(0.5) frame_cs_n = 1'b1;
 
   assign sclk = manual ? manual_sclk : frame_sclk;
   assign cs_n = manual ? manual_cs_n : frame_cs_n;
