@@ -82,8 +82,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random",
-      "+test=bursts",
+      "+test=random +trig_ns=13",
+      "+test=bursts +trig_ns=2",
       "+test=overflow",
       "+test=clusters",
       "+test=pressure",

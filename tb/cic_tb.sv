@@ -157,6 +157,28 @@ module cic_tb;
     if (phase == 1)
       mclk = 1'b0;
 
+  // trig_i at the pad against the interface window after a machine clock edge
+  realtime machine_time = 0.0;
+  realtime trigger_earliest = 1.0e9;
+  realtime trigger_latest = -1.0;
+  int trigger_changes = 0;
+
+  always @(posedge mclk)
+    machine_time = $realtime;
+
+  // the pad settles at time zero, before the first machine clock edge
+  always @(trig_pad) if (machine_count > 0) begin
+    realtime offset;
+    offset = $realtime - machine_time;
+    trigger_changes++;
+    if (offset < trigger_earliest)
+      trigger_earliest = offset;
+    if (offset > trigger_latest)
+      trigger_latest = offset;
+    if (offset < 2.0 || offset > 13.0)
+      fail($sformatf("trig_i changed %0.3f ns after a machine clock edge, outside 2 to 13 ns", offset));
+  end
+
   // the first rising edge comes after the resets fall, so no edge samples the random start state
   task automatic clock_generator();
     #(1.0);
@@ -1314,6 +1336,9 @@ module cic_tb;
       endcase
     end
 
+    if (trigger_changes > 0)
+      note($sformatf("trig_i changed %0d times, %0.3f to %0.3f ns after a machine clock edge", trigger_changes,
+                     trigger_earliest, trigger_latest));
     if (u_receiver.idle_inside != 0)
       note($sformatf("%0d idle words inside events", u_receiver.idle_inside));
     note($sformatf("%0d events received, rst_ni low for %0.1f%% of the run", u_receiver.history.size(),

@@ -49,6 +49,13 @@ module tb_frontend (
     end
   end
 
+  // trig_i changes 2 to 13 ns after a machine clock edge, at a random time unless +trig_ns fixes it
+  realtime trigger_ns = -1.0;
+
+  initial
+    if (!$value$plusargs("trig_ns=%f", trigger_ns))
+      trigger_ns = -1.0;
+
   // trigger n is raised 2 to 13 ns after the machine edge before its own
   function automatic void add_trigger(longint edge_number, int frame, int tag);
     trigger_t entry;
@@ -77,7 +84,7 @@ module tb_frontend (
       void'(schedule.pop_front());
     end
     raise = schedule.size() > 0 && schedule[0].edge_number == machine_edge + 1;
-    #(random_ns(2.0, 13.0));
+    #(trigger_ns < 0.0 ? random_ns(2.0, 13.0) : trigger_ns);
     if (raise) begin
       if (!rst_n)
         fail("testbench: trigger during rst_ni");
