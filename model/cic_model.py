@@ -13,6 +13,10 @@ FRAME_WORDS = 34
 LINES = 4
 TRIGGER_QUEUE = 16
 BANK_ENTRIES = 512
+WINDOW = 8
+WINDOW_STEPS = (COLUMNS + WINDOW - 1) // WINDOW
+LABELS = 95
+LABEL_SLOTS = (WINDOW + 1) // 2
 MIN_DELAY = 2
 EVENT_NUMBERS = 1 << 16
 PIXEL_COUNT_MAX = 255
@@ -228,7 +232,7 @@ def earlier_neighbours():
 
 
 class _Cluster:
-    __slots__ = ("entry", "first", "count", "rows", "edges")
+    __slots__ = ("entry", "first", "count", "rows", "edges", "last")
 
     def __init__(self, entry, first):
         self.entry = entry
@@ -236,6 +240,39 @@ class _Cluster:
         self.count = 0
         self.rows = set()
         self.edges = set()
+        self.last = {}
+
+
+def _kept(cluster, chip, pair):
+    return (
+        (pair < ROW_PAIRS - 1 and (chip, 2 * pair + 1) in cluster.rows)
+        or (chip < CHIPS - 1 and chip in cluster.edges)
+        or (chip > 0 and pair < ROW_PAIRS - 1 and chip - 1 in cluster.edges)
+    )
+
+
+def _finished(cluster, chip, pair, step):
+    # Closed at the end of the row pair and out of reach of the steps left. A cluster with a pixel in
+    # column 119 of the chip before stays in the kept column until the row pair ends.
+    if _kept(cluster, chip, pair) or (chip > 0 and chip - 1 in cluster.edges):
+        return False
+    reach = WINDOW * step - 1
+    return all(cluster.last.get((chip, row), -1) < reach for row in (2 * pair - 1, 2 * pair, 2 * pair + 1))
+
+
+def _runs(rows, pair, step):
+    occupied = [
+        column
+        for column in range(WINDOW * step, min(WINDOW * (step + 1), COLUMNS))
+        if ((rows[2 * pair] | rows[2 * pair + 1]) >> column) & 1
+    ]
+    runs = []
+    for column in occupied:
+        if runs and runs[-1][-1] == column - 1:
+            runs[-1].append(column)
+        else:
+            runs.append([column])
+    return runs
 
 
 def cluster_pixels(frames, bank_entries=BANK_ENTRIES):
@@ -248,6 +285,7 @@ def cluster_pixels(frames, bank_entries=BANK_ENTRIES):
     trace = []
     head = 0
     dropped = 0
+    slots = [True] * LABEL_SLOTS
 
     def find(index):
         while parent[index] != index:
@@ -260,83 +298,130 @@ def cluster_pixels(frames, bank_entries=BANK_ENTRIES):
             head += 1
         return head
 
+    def close(index, where):
+        cluster = clusters[index]
+        open_clusters.discard(index)
+        if cluster.entry is not None:
+            entries[cluster.entry] = pixel_record(*cluster.first, cluster.count)
+            trace.append(("close", cluster.entry, where))
+
+    def fill_slots():
+        free = LABELS - len(open_clusters) - sum(slots)
+        for slot in range(LABEL_SLOTS):
+            if not slots[slot] and free > 0:
+                slots[slot] = True
+                free -= 1
+        return free
+
     for chip in range(CHIPS):
         rows = frames[chip].rows
         for pair in range(ROW_PAIRS):
             pair_rows = (2 * pair, 2 * pair + 1)
             if rows[pair_rows[0]] | rows[pair_rows[1]]:
-                for column in range(COLUMNS):
-                    for row in pair_rows:
-                        if not (rows[row] >> column) & 1:
-                            continue
-                        pixel = (chip, row, column)
-                        roots = set()
-                        for other in neighbours[pixel]:
-                            index = label.get(other)
-                            if index is not None:
-                                roots.add(find(index))
+                for step in range(WINDOW_STEPS):
+                    runs = _runs(rows, pair, step)
+                    if not runs:
+                        continue
+                    trace.append(("step", None, (chip, pair, step)))
 
-                        # A pixel with no hit neighbour earlier in window order
-                        # reserves an entry even when a later pixel of the same
-                        # window step joins it to an older cluster. The entry
-                        # sequence is then the same for every window width.
-                        if not roots:
-                            survivor = len(clusters)
-                            parent.append(survivor)
+                    # Every occupied column pair needs a fresh label. With none left,
+                    # the finished clusters that hold labels until the end of the row
+                    # pair are written at once.
+                    needed = {(column - WINDOW * step) // 2 for run in runs for column in run}
+                    free = fill_slots()
+                    if free == 0 and not all(slots[slot] for slot in needed):
+                        held = [i for i in sorted(open_clusters) if _finished(clusters[i], chip, pair, step)]
+                        if not held:
+                            raise AssertionError("no label and no finished cluster at %s" % ((chip, pair, step),))
+                        for index in held:
+                            close(index, (chip, pair, step))
+                        fill_slots()
+                        if not all(slots[slot] for slot in needed):
+                            raise AssertionError("labels still short at %s" % ((chip, pair, step),))
 
-                            # Closed entries are taken as freed at once. A slower
-                            # merger only makes the clusterizer wait on a closed
-                            # head, so a cluster is dropped exactly when the
-                            # entries from the oldest open one fill the bank.
-                            if len(entries) - head >= bank_entries:
-                                entry = None
-                                dropped += 1
-                                trace.append(("drop", None, pixel))
+                    # The bank decision of a step is taken before its own merges are
+                    # written, so an entry emptied in this step still counts as open.
+                    head = advance(head)
+                    step_head = head
+                    before = set(label)
+
+                    for column in range(WINDOW * step, min(WINDOW * (step + 1), COLUMNS)):
+                        for row in pair_rows:
+                            if not (rows[row] >> column) & 1:
+                                continue
+                            pixel = (chip, row, column)
+                            roots = set()
+                            for other in neighbours[pixel]:
+                                index = label.get(other)
+                                if index is not None:
+                                    roots.add(find(index))
+
+                            # A pixel with no hit neighbour earlier in window order
+                            # reserves an entry even when a later pixel of the same
+                            # window step joins it to an older cluster. The entry
+                            # sequence is then the same for every window width.
+                            if not roots:
+                                survivor = len(clusters)
+                                parent.append(survivor)
+
+                                # Closed entries are taken as freed at once. A slower
+                                # merger only makes the clusterizer wait on a closed
+                                # head, so a cluster is dropped exactly when the
+                                # entries from the oldest open one fill the bank.
+                                if len(entries) - step_head >= bank_entries:
+                                    entry = None
+                                    dropped += 1
+                                    trace.append(("drop", None, pixel))
+                                else:
+                                    entry = len(entries)
+                                    entries.append(OPEN)
+                                    trace.append(("reserve", entry, pixel))
+                                clusters.append(_Cluster(entry, pixel))
+                                open_clusters.add(survivor)
                             else:
-                                entry = len(entries)
-                                entries.append(OPEN)
-                                trace.append(("reserve", entry, pixel))
-                            clusters.append(_Cluster(entry, pixel))
-                            open_clusters.add(survivor)
-                        else:
-                            # join, and merge into the oldest
-                            if not roots <= open_clusters:
-                                raise AssertionError("pixel %s touches a closed cluster" % (pixel,))
-                            survivor = min(roots)
-                            kept = clusters[survivor]
-                            for other in sorted(roots - {survivor}):
-                                gone = clusters[other]
-                                parent[other] = survivor
-                                open_clusters.discard(other)
-                                kept.count += gone.count
-                                kept.rows |= gone.rows
-                                kept.edges |= gone.edges
-                                if gone.entry is not None:
-                                    entries[gone.entry] = EMPTY
-                                    trace.append(("empty", gone.entry, pixel))
-                            head = advance(head)
+                                # join, and merge into the oldest
+                                if not roots <= open_clusters:
+                                    raise AssertionError("pixel %s touches a closed cluster" % (pixel,))
+                                survivor = min(roots)
+                                kept = clusters[survivor]
+                                for other in sorted(roots - {survivor}):
+                                    gone = clusters[other]
+                                    parent[other] = survivor
+                                    open_clusters.discard(other)
+                                    kept.count += gone.count
+                                    kept.rows |= gone.rows
+                                    kept.edges |= gone.edges
+                                    for key, value in gone.last.items():
+                                        kept.last[key] = max(kept.last.get(key, -1), value)
+                                    if gone.entry is not None:
+                                        entries[gone.entry] = EMPTY
+                                        trace.append(("empty", gone.entry, pixel))
 
-                        cluster = clusters[survivor]
-                        cluster.count += 1
-                        cluster.rows.add((chip, row))
-                        if column == COLUMNS - 1:
-                            cluster.edges.add(chip)
-                        label[pixel] = survivor
+                            cluster = clusters[survivor]
+                            cluster.count += 1
+                            cluster.rows.add((chip, row))
+                            cluster.last[(chip, row)] = max(cluster.last.get((chip, row), -1), column)
+                            if column == COLUMNS - 1:
+                                cluster.edges.add(chip)
+                            label[pixel] = survivor
+
+                    # a run that touches no earlier label takes the fresh label of its first column pair
+                    for run in runs:
+                        touched = {
+                            find(label[other])
+                            for column in run
+                            for row in pair_rows
+                            if (chip, row, column) in label
+                            for other in neighbours[(chip, row, column)]
+                            if other in before
+                        }
+                        if not touched:
+                            slots[(run[0] - WINDOW * step) // 2] = False
 
             # closing rule after the last step of the row pair
             for index in sorted(open_clusters):
-                cluster = clusters[index]
-                keep = (
-                    (pair < ROW_PAIRS - 1 and (chip, 2 * pair + 1) in cluster.rows)
-                    or (chip < CHIPS - 1 and chip in cluster.edges)
-                    or (chip > 0 and pair < ROW_PAIRS - 1 and chip - 1 in cluster.edges)
-                )
-                if keep:
-                    continue
-                open_clusters.discard(index)
-                if cluster.entry is not None:
-                    entries[cluster.entry] = pixel_record(*cluster.first, cluster.count)
-                    trace.append(("close", cluster.entry, (chip, pair)))
+                if not _kept(clusters[index], chip, pair):
+                    close(index, (chip, pair))
             head = advance(head)
 
     if open_clusters:

@@ -194,6 +194,43 @@ def dropped_merge_pixels():
     return line + fill + kept + absorbed + taker + taken + after
 
 
+def head_emptied_pixels():
+    # A line through chips 0 and 1 fills the bank, so the start in chip 2 row 13 column 119 is dropped
+    # and stays open into chip 4. The head cluster starts in chip 3 row 0 and runs down chip 4 column 0,
+    # and chip 4 row 11 column 0 joins it to the dropped one, which empties the head entry in the step
+    # that also starts the two late clusters. Those are dropped, because the bank is still full for
+    # that step's starts.
+    line = [(chip, 0, column) for chip in (0, 1) for column in range(COLUMNS)]
+    fill = fill_grid(0, range(2, ROWS, 2), range(0, COLUMNS - 1, 2))
+    fill += fill_grid(1, (2,), range(0, COLUMNS - 1, 2))
+    fill += fill_grid(1, (4,), range(0, 40, 2))
+    fill += fill_grid(2, (2,), range(0, 10, 2))
+    fill += fill_grid(2, (4,), range(0, 40, 2))
+    dropped = [(2, 13, 119)] + [(3, 12, column) for column in range(COLUMNS)]
+    head = [(3, 0, column) for column in range(2, COLUMNS)] + [(4, row, 0) for row in range(11)]
+    fill += fill_grid(3, (2, 4, 6, 8, 10, 14), range(0, COLUMNS - 1, 2))
+    fill += fill_grid(4, (0, 2), range(2, COLUMNS - 1, 2))
+    fill += fill_grid(4, (4,), range(2, 70, 2))
+    join = [(4, 11, 0)]
+    late = [(4, 10, 4), (4, 10, 6)]
+    return line + fill + dropped + head + join + late
+
+
+def early_release_pixels():
+    # The head cluster runs down chip 0 column 0 and along row 15 to column 119, so it stays open
+    # through chip 1 and is finished at the first step of its row pair 7, with the bank full behind
+    # it. Clusters kept from row 13 and new ones in row 15 use up the labels in that row pair, so the
+    # finished ones, the head among them, are written before the row pair ends, and the later starts
+    # of the row pair find room.
+    head = [(0, row, 0) for row in range(ROWS)] + [(0, ROWS - 1, column) for column in range(1, COLUMNS)]
+    fill = fill_grid(0, range(2, 13, 2), range(2, COLUMNS - 1, 2))
+    fill += fill_grid(1, (0,), range(0, COLUMNS - 1, 2))
+    fill += fill_grid(1, (2,), range(0, 40, 2))
+    held = fill_grid(1, (13,), range(3, COLUMNS - 2, 2))
+    fresh = fill_grid(1, (15,), range(3, COLUMNS - 2, 2))
+    return head + fill + held + fresh
+
+
 # label pressure
 # Isolated pixels in every other column of rows 2p-1 and 2p+1 keep 60 clusters
 # open from the last row pair while 60 new ones start, so the clusterizer runs
@@ -319,6 +356,8 @@ def clusters_case():
     maps.append(model.map_from_pixels(comb_pixels()))
     maps.append(model.map_from_pixels(bank_fill_pixels()))
     maps.append(model.map_from_pixels(dropped_merge_pixels()))
+    maps.append(model.map_from_pixels(head_emptied_pixels()))
+    maps.append(model.map_from_pixels(early_release_pixels()))
     maps.append(model.map_from_pixels(isolated_pixels(rng, 800)))
     triggers = [9 + 2000 * index for index in range(len(maps))]
     return [8] * CHIPS, triggers, maps, 0

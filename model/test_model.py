@@ -422,3 +422,25 @@ def test_cases_are_up_to_date(tmp_path):
         for kind in ("cfg", "trig", "map", "expect"):
             file = "%s.%s.hex" % (name, kind)
             assert (tmp_path / file).read_text() == (CASES / file).read_text(), file
+
+
+# full bank in one window step
+
+def test_entry_emptied_in_step_still_blocks_its_starts():
+    result = clusters_of(make_cases.head_emptied_pixels())
+    drops = [where for action, _, where in result.trace if action == "drop"]
+    assert (4, 10, 4) in drops and (4, 10, 6) in drops
+    emptied = [entry for action, entry, where in result.trace if action == "empty" and where == (4, 11, 0)]
+    assert emptied and result.entries[emptied[0]] == EMPTY
+
+
+def test_finished_records_written_when_labels_run_out():
+    result = clusters_of(make_cases.label_pressure_pixels())
+    early = [where for action, _, where in result.trace if action == "close" and len(where) == 3]
+    assert early and early[0] == (2, 1, 8)
+
+    # a cluster held in the kept column is written at the end of the row pair, so the head stays open
+    result = clusters_of(make_cases.early_release_pixels())
+    early = [(entry, where) for action, entry, where in result.trace if action == "close" and len(where) == 3]
+    assert early and all(where == (1, 7, 9) for _, where in early)
+    assert 0 not in [entry for entry, _ in early]
