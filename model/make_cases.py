@@ -373,15 +373,15 @@ def labels_case():
     return [8] * CHIPS, triggers, maps, 0
 
 
-# Comb events hold the pixel clusterizer back. The events after them come every
-# two of its event periods (641 or 642 link cycles), so the strip clusterizer
-# asks for each new event's chip 2 words at one phase of the pixel
-# clusterizer's work on an older event. The first spacing sets that phase to
-# the pixel clusterizer's chip 2 reads, and extra strip runs make up the drift.
-# The values hold for the window of 8 columns and the present pipelines.
+# Comb events hold the pixel clusterizer back, and the events after them come every 641 link cycles.
+# Each of them has one more strip run in chip 0 than the last, which delays the strip clusterizer's
+# reads of the later chips by one cycle, so 15 events step the strip reads through every cycle of the
+# pixel clusterizer's 15-cycle row pair. A change of either pipeline moves which events meet, not
+# whether any does.
 READER_COMBS = 3
-READER_SPACING = (715, 642, 641, 642, 642, 641, 641, 642, 640)
-READER_EXTRA = (0, 0, 0, 0, 0, 0, 2, 1, 2)
+READER_EVENTS = 15
+READER_FIRST_SPACING = 715
+READER_SPACING = 641
 
 
 def readers_case():
@@ -390,13 +390,13 @@ def readers_case():
     # 15 runs in chip 1's upper word put the two chip 2 requests one pixel read burst apart
     strips += [(1, strip) for strip in range(1, 64, 9)] + [(1, strip) for strip in range(64, 107, 3)]
     maps = [model.map_from_pixels(comb_pixels_all(3), strips) for _ in range(READER_COMBS)]
-    for extra in READER_EXTRA:
-        # each extra strip run in chip 0 delays the strip clusterizer's chip 2 reads by a cycle
+    for extra in range(READER_EVENTS):
         delay = [(0, strip) for strip in range(2, 2 + 2 * extra, 2)]
         maps.append(model.map_from_pixels(small_clusters(rng, 40), strips + delay))
     triggers = [4 + model.FRAME_CYCLES * index for index in range(READER_COMBS)]
-    for spacing in READER_SPACING:
-        triggers.append(triggers[-1] + spacing)
+    triggers.append(triggers[-1] + READER_FIRST_SPACING)
+    for _ in range(READER_EVENTS - 1):
+        triggers.append(triggers[-1] + READER_SPACING)
     return [8] * CHIPS, triggers, maps, 0
 
 
