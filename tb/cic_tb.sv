@@ -934,8 +934,8 @@ module cic_tb;
       fail($sformatf("BIST_STATUS is %b in reset", status));
     test_boundary_scan_in_reset();
 
-    // rst_ni keeps its full length after the last scan-input pulse
-    #(reset_length);
+    // nothing is queued at the front ends, so the short reset follows the last scan-input pulse
+    #(short_reset_length);
     release_reset();
 
     // capture with trig_i and rst_ni high
@@ -1030,7 +1030,7 @@ module cic_tb;
         u_monitor.enabled = 1;
       end
     join_none
-    #(reset_length - $realtime);
+    #(short_reset_length - $realtime);
     release_reset();
     first_cycle_pause();
     u_spi.read(ID, data);
@@ -1039,7 +1039,9 @@ module cic_tb;
 
     // rst_ni after one and after two writes
     u_spi.write(SCRATCH, 16'h1234);
-    chip_reset();
+    assert_reset();
+    #(short_reset_length);
+    release_reset();
     first_cycle_pause();
     u_spi.check(SCRATCH, 16'h0000, "first cycle after reset");
     check_reset_values(0);
@@ -1051,7 +1053,7 @@ module cic_tb;
     u_spi.read(ID, data);
     if (data != 16'h0000)
       fail($sformatf("SPI read during rst_ni returned %04h", data));
-    #(reset_length - 100 * period);
+    #(short_reset_length - 100 * period);
     release_reset();
     first_cycle_write(16'h0F0F);
     check_reset_values(1);
@@ -1235,12 +1237,12 @@ module cic_tb;
         wait_link(machine_count + 1);
         #(random_ns(2.0, 13.0));
         stray_trigger = 1'b0;
-        #(reset_length - ($realtime - reset_start));
+        #(300.0 * 3.0 * period - ($realtime - reset_start));
         release_reset();
       end else begin
-        // one frame is queued, so a reset that outlasts it and the largest delay is enough here
+        // one frame is queued with about 225 of its link cycles left, so 300 cover it and the delay of 8
         assert_reset();
-        #(800.0 * 3.0 * period);
+        #(300.0 * 3.0 * period);
         release_reset();
       end
       u_receiver.expect_case(0, 0, tags, 0);
