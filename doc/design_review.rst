@@ -2,23 +2,33 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no
-part in it. Each row below is a case that failed on the plan, the fix now in
-the specification, and the test or run that covers it. Bench runs are named by
-their plusargs (``test=clusters``), model tests by their function in
-``model/test_model.py``, and layout checks by their make target.
+part in it. Each row below is a case that failed on the plan, its severity,
+the fix now in the specification, and the run that covers it with that run's
+result. Bench runs are named by their plusargs (``test=clusters``) and were
+all run on commit 041ed02 by ``signoff run signoff/cic.toml --only bench -j 4``
+in Verilator, where every one passed, and once more in the simulator from
+unknown registers, where all but ``test=tap`` passed. That run fails there
+because the divider has no reset and stays unknown until the first release
+of ``rst_ni``, which the run holds back for its boundary-scan checks in
+reset, so ``fe_clk_o`` does not run. It fails the same way on commit 268bf44
+and passes in the simulator with registers starting at zero. Model tests are named by their function in
+``model/test_model.py`` and pass (``make model``, 72 tests). Layout results
+come from the whole sign-off run ``whole1`` on the layout of commit 826a9e6
+(``runs/filled_pass.rst``) and were not repeated here.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 24 7 24 22 17
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - O1
      - Diagonal neighbours across a chip edge (chip 0 row 2 column 119,
        chip 1 row 1 column 0) gave two records, and a kept label could name
@@ -27,8 +37,9 @@ First review
      - At step 0 of chips 1 to 7 the left neighbours are the kept column 119
        rows 2p-1 to 2p+2, and a merge rewrites the kept labels in the same
        cycle.
-     - ``test=clusters`` (case ``clusters``), unit bench of the pixel
-       clusterizer, model tests of both diagonals
+     - ``test=clusters`` (case ``clusters``), model tests of both diagonals
+       and ``test_merged_away_label_in_kept_column``
+     - pass
    * - O2, L4
      - Triggers at link cycles 0, 300 and 810 dropped the second trigger and
        stored parts of two frames as one event.
@@ -36,15 +47,17 @@ First review
      - Every trigger is queued (16 pending). Chip c's frame n starts at
        max(T(n) + d(c), end of frame n-1). A 17th pending trigger is refused,
        counted and flagged until reset.
-     - ``test=bursts`` (case ``bursts``), ``test=resets``
+     - ``test=bursts,trig_ns=2`` (case ``bursts``), ``test=resets``
+     - pass
    * - O3
      - A comb pattern left 59 empty entries per band and three such chips
        truncated an event that had 62 clusters.
      - medium
      - The merger frees closed entries (empty ones too) as soon as every
        earlier entry is closed. A clusterizer waits only for earlier events.
-     - ``test=clusters`` (comb case: 62 records, no flag), model test of the
+     - ``test=clusters`` (comb map: 62 records, no flag), model test of the
        comb
+     - pass
    * - O4, B3
      - A window below 12 columns missed the 640-cycle goal, and one above
        12 was held to a loose goal.
@@ -52,6 +65,7 @@ First review
      - The goal follows the window as 64 x ceil(120/W) cycles, and the
        window prefers divisors of 120, or 16.
      - ``test=workload`` (figure ``bench_event_cycles``)
+     - 960 cycles at W = 8, the limit
    * - L1
      - With a growing backlog the 18th frame was written into a slot that
        the clusterizers were still reading.
@@ -61,6 +75,7 @@ First review
      - ``test=overflow`` (25 triggers at 510 link cycles, about 600 records
        each), assertion in the event control that no write lands in a held
        slot
+     - pass, no assertion failed
    * - L2
      - BIST during readout broke the macros' rule on accesses around
        ``A_BIST_EN``, and stale pointers sent zero words as data.
@@ -68,8 +83,9 @@ First review
      - BIST starts on a drained core, every enable is low for two cycles
        around each edge of ``A_BIST_EN``, one ``A_BIST_EN`` covers both
        sequencers, and the pointers are cleared before readout resumes.
-     - ``test=bist`` (start at a random cycle of traffic), collar
+     - ``test=bist`` (start at a random cycle of traffic), collar and buffer
        assertions
+     - pass, no assertion failed
    * - L3
      - A core reset alone replayed the last SPI write or restarted BIST.
      - high
@@ -79,6 +95,7 @@ First review
        reset.
      - ``test=spi``, ``test=resets``, ``make reset-xcheck`` (no control
        output unknown after the resets)
+     - bench runs pass; the reset check was not rerun here
    * - L5
      - Clearing the divider at reset cut a 2.5 ns pulse on the forwarded
        clocks.
@@ -87,52 +104,61 @@ First review
        low phase.
      - ``test=resets`` (``rst_ni`` at 1 ns steps across a link period with
        a pulse-width check)
+     - pass
    * - B1
      - TDO could not meet 45 ns in half a TCK period.
      - high
      - The host samples TDO one full period after it changes, so the chip
        keeps 55 ns.
      - sign-off timing of ``tdo_o``, ``tms_i`` and ``tdi_i`` in every mode
-       (not run yet)
+     - met in every mode and corner (``whole1``)
    * - B2
      - The cell ceiling of 60,000 is twice the planned size.
      - none
      - No change. The planned size is tracked against 30,000 after the
        window is set.
-     - synthesis cell count in ``runs/``
+     - synthesis cell count
+     - 72,109 cells at W = 8 (commit 826a9e6)
    * - B4
      - Adding the datasheet access energy to the Liberty power would count
        the macros twice.
      - medium
      - No added macro power. The run's macro power is checked against a
        count of accesses times the Liberty energies.
-     - sign-off power and IR run on the BIST workload (not run yet)
+     - sign-off power and IR run on the BIST workload,
+       ``make check-macro-power``
+     - 101.2 mW, drop 0.53% VDD and 0.65% VSS; the macro power reads 17.9%
+       under the count (``signoff/pending``)
    * - B5
      - An 80 um channel could not hold its 52,000 um2 of logic.
      - high
      - Channels of about 130 um, and macro clock pins tapped about 0.6 ns
        early for the macros' input hold.
-     - ``make check-floorplan``; global-route congestion and hold-buffer
-       area are not measured yet
+     - ``make check-floorplan``, global-route congestion,
+       ``make check-hold-buffers``
+     - floorplan check passes; 2,587 gcell edges over capacity by at most
+       8 tracks, detailed routing clean; hold buffers 3.26%
    * - C1
      - The 512x32 macro's clock-to-output was quoted as 5.22 ns.
      - low
      - 6.45 ns at the slow corner, and its read data is registered at the
        pin edge.
-     - sign-off timing of the list banks (not run yet)
+     - sign-off timing of the list banks
+     - met (``whole1``)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 24 7 24 22 17
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - With d(0) = 10 and d(7) = 14 and a slot freed in between, chip 0's
        frame was discarded and chip 7's stored, so one event was partly
@@ -141,6 +167,7 @@ Second review
      - The slot is chosen once for the event when its earliest frame starts,
        and every chip uses that choice.
      - ``test=clusters`` (case ``edges``), unit bench of the event control
+     - bench run passes; the unit bench was not rerun here
    * - R2
      - A reset in mid-traffic cleared the trigger queue while the front ends
        kept sending, so an old frame was stored as a new event.
@@ -148,6 +175,7 @@ Second review
      - The minimum ``rst_ni`` length covers 17 frames and the largest delay
        (8,925 link cycles) with ``trig_i`` low throughout.
      - ``test=resets`` with front ends that are not reset
+     - pass
    * - R3
      - ``trst_ni`` after one BIST run toggled the start request and started
        BIST again during data taking.
@@ -155,6 +183,8 @@ Second review
      - The start request is a level that resets to 0 and is cleared by the
        core's acknowledgement. BIST starts only on its rising edge.
      - ``test=tap`` (``trst_ni`` in mid-traffic after one BIST run)
+     - pass in Verilator; fails in the simulator from unknown registers
+       (see above)
    * - R4
      - Triggers blocked during BIST left the chip one frame behind the front
        ends.
@@ -162,6 +192,7 @@ Second review
      - Trigger capture, frame timing and event numbers run through BIST.
        Those events take no slot and are sent as overflow.
      - ``test=bist``
+     - pass
    * - R5
      - The divider could settle on any of three ``clk_i`` edges, so
        ``trig_i`` could be sampled at its transition.
@@ -169,11 +200,17 @@ Second review
      - The release of ``rst_ni`` is synchronous to the machine clock, which
        fixes the divider's phase to it.
      - the bench's clock monitor in every run (link edges on machine
-       edges); sign-off timing of ``trig_i`` and ``link_i`` is not run yet
+       edges), ``trig_i`` from the machine clock at exactly 2 ns
+       (``test=bursts,trig_ns=2``) and 13 ns (``test=random,trig_ns=13``);
+       sign-off timing of ``trig_i`` and ``link_i``
+     - bench runs pass; timing met (``whole1``), with ``trig_i`` still timed
+       from ``fe_clk_o`` (Constraints, open points)
    * - R6
      - Which clusters were dropped depended on how full the output buffer
        was.
      - medium
      - The clusterizer waits while the oldest entry is closed and drops a
        cluster only when the oldest entry is open and all 512 are in use.
-     - ``test=clusters`` (800 isolated hits), model test of the wait rule
+     - ``test=clusters`` (800 isolated hits, an entry emptied in the step of
+       a start, early records with a full bank), model test of the wait rule
+     - pass

@@ -164,13 +164,20 @@ count counts every refused start, including clusters absorbed later. The
 records of an event therefore do not depend on how full the output buffer
 is.
 
-Two cases near a full bank are handled differently from the rule above, and
-the reference model does not follow them yet. An entry emptied by a merge in
-the same window step as a start counts as closed only after that step's
-starts have reserved. And when every cluster label is held by closed records
-waiting for the end of their row pair, those records are written early to free
-labels. Both can change which cluster is dropped, and only when all 512
-entries are in use.
+The bank decision is taken once for each window step of 8 columns, before
+the step's own merges are written. An entry that a merge empties in a step
+therefore still counts as open for the starts of that step, and a start can
+be dropped although an earlier pixel of its step emptied the oldest entry.
+
+The clusterizer has 95 cluster labels, four of which are held ready for the
+column pairs of the next step. Every open cluster holds a label, dropped ones
+too, and so does a finished cluster whose record waits for the end of its row
+pair. When a step has an occupied column pair without a ready label and no
+label is free, the records of every finished cluster are written at once,
+before the step's starts. A cluster with a pixel in column 119 of the chip
+before is written at the end of the row pair in any case. Such an early
+record cannot free a full bank, because a cluster begun in the same chip has
+at most 480 starts after it.
 
 Strip records go to the 512-entry strip bank, which cannot be filled by one
 event (at most 480 runs). The strip clusterizer waits while earlier events

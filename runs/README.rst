@@ -33,6 +33,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
                               scan and BIST
 `bist_faults`_                bench, mutants,
                               BIST
+`bench_weaknesses`_           bench, mutants
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -54,3 +55,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _views: views.rst
 .. _netlist_results: netlist_results.rst
 .. _bist_faults: bist_faults.rst
+.. _bench_weaknesses: bench_weaknesses.rst
