@@ -373,15 +373,22 @@ def labels_case():
     return [8] * CHIPS, triggers, maps, 0
 
 
-# Comb events hold the pixel clusterizer back, and the events after them come every 641 link cycles.
-# Each of them has one more strip run in chip 0 than the last, which delays the strip clusterizer's
-# reads of the later chips by one cycle, so 15 events step the strip reads through every cycle of the
-# pixel clusterizer's 15-cycle row pair. A change of either pipeline moves which events meet, not
-# whether any does.
+# Comb events hold the pixel clusterizer back. The events after them come every
+# two of its event periods (641 or 642 link cycles), so the strip clusterizer
+# asks for each new event's chip 2 words at one phase of the pixel
+# clusterizer's work on an older event. The first spacing sets that phase to
+# the pixel clusterizer's chip 2 reads, and extra strip runs make up the drift.
+# These values hold for the window of 8 columns and the present pipelines.
 READER_COMBS = 3
-READER_EVENTS = 15
-READER_FIRST_SPACING = 715
-READER_SPACING = 641
+READER_SPACING = (715, 642, 641, 642, 642, 641, 641, 642, 640)
+READER_EXTRA = (0, 0, 0, 0, 0, 0, 2, 1, 2)
+
+# After more comb events, 15 events come every 641 link cycles, each with one more strip run in chip
+# 0 than the last. That delays the strip clusterizer's reads of the later chips by one cycle an event,
+# so the reads step through every cycle of the pixel clusterizer's 15-cycle row pair, and a change of
+# either pipeline moves which of these events meet, not whether any does.
+READER_SWEEP_EVENTS = 15
+READER_SWEEP_SPACING = 641
 
 
 def readers_case():
@@ -389,14 +396,23 @@ def readers_case():
     strips = [(chip, strip) for chip in range(CHIPS) for strip in range(chip % 3, model.STRIPS, 9) if chip != 1]
     # 15 runs in chip 1's upper word put the two chip 2 requests one pixel read burst apart
     strips += [(1, strip) for strip in range(1, 64, 9)] + [(1, strip) for strip in range(64, 107, 3)]
-    maps = [model.map_from_pixels(comb_pixels_all(3), strips) for _ in range(READER_COMBS)]
-    for extra in range(READER_EVENTS):
+    combs = [model.map_from_pixels(comb_pixels_all(3), strips) for _ in range(READER_COMBS)]
+    maps = list(combs)
+    for extra in READER_EXTRA:
+        # each extra strip run in chip 0 delays the strip clusterizer's chip 2 reads by a cycle
         delay = [(0, strip) for strip in range(2, 2 + 2 * extra, 2)]
         maps.append(model.map_from_pixels(small_clusters(rng, 40), strips + delay))
     triggers = [4 + model.FRAME_CYCLES * index for index in range(READER_COMBS)]
-    triggers.append(triggers[-1] + READER_FIRST_SPACING)
-    for _ in range(READER_EVENTS - 1):
-        triggers.append(triggers[-1] + READER_SPACING)
+    for spacing in READER_SPACING:
+        triggers.append(triggers[-1] + spacing)
+
+    maps += combs
+    for _ in range(READER_COMBS):
+        triggers.append(triggers[-1] + model.FRAME_CYCLES)
+    for extra in range(READER_SWEEP_EVENTS):
+        delay = [(0, strip) for strip in range(2, 2 + 2 * extra, 2)]
+        maps.append(model.map_from_pixels(small_clusters(rng, 40), strips + delay))
+        triggers.append(triggers[-1] + (READER_SPACING[0] if extra == 0 else READER_SWEEP_SPACING))
     return [8] * CHIPS, triggers, maps, 0
 
 

@@ -78,13 +78,16 @@ module tb_frontend (
 
   always @(posedge mclk) begin
     logic raise;
+    realtime delay;
     machine_edge++;
     while (schedule.size() > 0 && schedule[0].edge_number <= machine_edge) begin
       fail($sformatf("testbench: trigger for machine edge %0d was scheduled too late", schedule[0].edge_number));
       void'(schedule.pop_front());
     end
     raise = schedule.size() > 0 && schedule[0].edge_number == machine_edge + 1;
-    #(trigger_ns < 0.0 ? random_ns(2.0, 13.0) : trigger_ns);
+    // the random delay is drawn anyway, so a fixed one leaves the other random choices as they were
+    delay = random_ns(2.0, 13.0);
+    #(trigger_ns < 0.0 ? delay : trigger_ns);
     if (raise) begin
       if (!rst_n)
         fail("testbench: trigger during rst_ni");
