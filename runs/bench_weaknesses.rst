@@ -5,7 +5,7 @@ This record covers five weaknesses of the testbench and the reference model
 that the runs up to commit 268bf44 left open: assertions that failed before
 any reset, the readers case timed to the clusterizers' latency, the two
 full-bank rules that the model did not follow, ``trig_i`` driven only at
-random delays, and the bench's run time. The figures are from commit 041ed02
+random delays, and the bench's run time. The figures are from commit e0cc166
 unless a line says otherwise.
 
 Assertions before reset
@@ -50,20 +50,21 @@ Readers case
 The readers case made the strip clusterizer ask for chip 2's words in the
 cycles in which the pixel clusterizer read them, with spacings and extra
 strip runs tuned to the present pipelines. A change of latency would have
-moved the reads apart with every run still passing. The case now has 15
-events after its comb events, every 641 link cycles, each with one more
-strip run in chip 0 than the last (commit a7a68bb). Each run delays the strip
-clusterizer's reads of the later chips by one cycle, so the reads step
-through every cycle of the pixel clusterizer's 15-cycle row pair, and the
-strip rows differ from every pixel row, so a strip read served the pixel
-word changes the records.
+moved the reads apart with every run still passing. After those events the
+case now has three more comb events and 15 events every 641 link cycles,
+each with one more strip run in chip 0 than the last (commits a7a68bb and
+e0cc166). Each run delays the strip clusterizer's reads of the later chips
+by one cycle, so the reads step through every cycle of the pixel
+clusterizer's 15-cycle row pair. The strip rows differ from every pixel row,
+so a strip read served the pixel word changes the records.
 
-To stand in for a change of latency, the strip reads of every event were
-delayed by 0, 3, 6, 9 and 12 more cycles, with a probe outside the
+To stand in for a change of latency, the strip reads of every event of the
+sweep alone (without the tuned events, as in commit a7a68bb) and of the old
+case were delayed by 0, 3, 6, 9 and 12 more cycles, with a probe outside the
 repository counting the cycles in which both clusterizers asked one buffer.
 
 =========== ========================= =========================
-Added delay Old case, meeting cycles  New case, meeting cycles
+Added delay Old case, meeting cycles  Sweep, meeting cycles
 =========== ========================= =========================
 0           32                        40
 3           20                        40
@@ -73,10 +74,18 @@ Added delay Old case, meeting cycles  New case, meeting cycles
 =========== ========================= =========================
 
 In the old case only the comb events' meetings in chip 0 were left once the
-delay reached 6 cycles. Every variant passed. With the strip grant made to
-ignore a pixel request in a copy of the RTL, the pressure run failed::
+delay reached 6 cycles. Every variant passed. With the strip grant of every
+buffer made to ignore a pixel request in a copy of the RTL, the pressure run
+failed::
 
     ERROR 79526.985 ns: event 0 differs at word 5 of 74: expected 4480200045102000, got 4810200048a02000 (71 words)
+
+The sweep alone met in chip 0 only, and the mutant run of commit fa1685c
+showed it: the same mutant in chip 2's buffer alone survived. The tuned
+events therefore stay ahead of the sweep, and the whole case meets in chip 2
+(16 cycles) and chip 0 (40 cycles). The sweep makes sure that some reads
+meet whatever the latency, but which buffer they meet in still depends on
+it, so a change of latency can still hide a fault in one buffer.
 
 Full-bank rules
 ---------------
@@ -132,26 +141,26 @@ and its delay. The resets run keeps the minimum length at power-up and
 behind 16 pending triggers (commit 041ed02).
 
 =================== ========================== ==========================
-Run                 commit 268bf44             commit 041ed02
+Run                 commit 268bf44             commit e0cc166
 =================== ========================== ==========================
-workload            230 us, 3.1 s              230 us, 3.1 s
-random              691 us, 6.6 s              691 us, 8.8 s
-bursts              595 us, 6.4 s              595 us, 6.7 s
-overflow            630 us, 8.4 s              630 us, 10.7 s
-clusters            843 us, 9.0 s              943 us, 10.8 s
-pressure            380 us, 4.0 s              470 us, 4.9 s
-bist                378 us, 4.7 s              378 us, 4.8 s
+workload            230 us, 3.1 s              230 us, 2.8 s
+random              691 us, 6.6 s              691 us, 6.9 s
+bursts              595 us, 6.4 s              595 us, 6.1 s
+overflow            630 us, 8.4 s              630 us, 6.4 s
+clusters            843 us, 9.0 s              943 us, 9.4 s
+pressure            380 us, 4.0 s              655 us, 6.4 s
+bist                378 us, 4.7 s              378 us, 3.5 s
 spi                 1.6 ms, 16.3 s             888 us, 9.2 s
-tap                 1.0 ms, 9.9 s              790 us, 9.4 s
-resets              2.7 ms, 31.5 s             2.1 ms, 23.7 s
-smoke               163 us, 2.7 s              163 us, 1.5 s
-all                 9.1 ms, 103 s              7.9 ms, 92 s
+tap                 1.0 ms, 9.9 s              790 us, 7.5 s
+resets              2.7 ms, 31.5 s             2.1 ms, 22.9 s
+smoke               163 us, 2.7 s              163 us, 2.3 s
+all                 9.1 ms, 103 s              8.1 ms, 83 s
 =================== ========================== ==========================
 
 Both columns are ``signoff run signoff/cic.toml --only bench -j 4`` on this
 machine, each run's simulated time and Verilator wall time. Wall times move
-by up to 2 s a run with the load (the unchanged overflow run took 2.3 s
-more). The bench is still over the 40 s that sign-off aims at, most of it in
+by up to 2 s a run with the load (the unchanged overflow run took from 6.4 s
+to 10.7 s in three runs). The bench is still over the 40 s that sign-off aims at, most of it in
 the resets run's 24 reset steps, each of which waits for a frame, a reset,
 an exact event and 2,000 quiet cycles.
 
@@ -161,12 +170,12 @@ Runs and results
 ========================================================= =============================
 Run                                                       Result
 ========================================================= =============================
-``signoff run ... --only bench -j 4`` (Verilator)         11 of 11 runs pass, 92 s
+``signoff run ... --only bench -j 4`` (Verilator)         11 of 11 runs pass, 83 s
 every run in the simulator from unknown registers         10 of 11 pass; tap fails
 tap in the simulator with registers at zero               pass
 every run in Verilator from random registers, seeds 1-3   33 of 33 pass
 ``make model``                                            72 tests pass
-``signoff run ... --only mutants -j 4``                   see below
+``signoff run ... --only mutants -j 4``                   26 of 30, 13 of 20 (bar 14)
 ========================================================= =============================
 
 The tap run fails in the simulator from unknown registers on commit 268bf44
@@ -175,6 +184,36 @@ too. The divider has no reset and stays unknown until the first release of
 so ``fe_clk_o`` does not run::
 
     ERROR 259484.584 ns: after scan inputs: fe_clk_o does not run
+
+Mutants
+-------
+
+``signoff run signoff/cic.toml --only mutants -j 4`` took 1,501 s on commit
+e0cc166. Against the whole sign-off run on commit 826a9e6 the first bar
+holds and the control bar is missed by one::
+
+    fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    note: survivor 104 (control): rtl/pixel_ops.sv:304: 'load_i && done' stuck at 0 as the
+      condition of 'if (load_i && done) begin', in the logic of u_core.u_pixel_cluster.u_ops.carry_valid_q
+
+=========================== ============ ============
+Run                         All (of 30)  Control (20)
+=========================== ============ ============
+commit 826a9e6, ``whole1``  26           14
+commit fa1685c              25           13
+commit e0cc166              26           13
+=========================== ============ ============
+
+On commit fa1685c the readers sweep alone met in chip 0 only, so the strip
+grant of chip 2 that ignores a pixel request survived, and the tuned events
+were put back ahead of the sweep. Survivor 104 keeps ``carry_valid_q`` at its
+start value. From a zero start the carry is never added and the bursts run
+fails with 21 errors. From the all-ones start, which the mutant check also
+runs, the flag stays set, and it adds only a carry that is zero after a
+reset. The bench of commit 268bf44 caught it from that start too, through
+the ``clk_i`` edge at time 0 that ran the chip from its start state before
+the reset. That edge is what fired the assertions, so the miss stands in
+``signoff/pending`` until a run can reach a stale carry after reset.
 
 Not checked here: the gate-level runs of the changed bench, coverage, the
 reset check, and the unit benches.
