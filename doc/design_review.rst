@@ -5,10 +5,10 @@ The plan was reviewed twice against the requirements by reviewers who had no
 part in it. Each row below is a case that failed on the plan, its severity,
 the fix now in the specification, and the run that covers it with that run's
 result. Bench runs are named by their plusargs (``test=clusters``) and were
-all run on commit e0cc166 by ``signoff run signoff/cic.toml --only bench -j 4``
+all run on commit a9db9d4 by ``signoff run signoff/cic.toml --only bench -j 4``
 in Verilator, where every one passed, and in the simulator from unknown
-registers (commit 041ed02, and the pressure, bursts and random runs again on
-commit e0cc166), where all but ``test=tap`` passed. That run fails there
+registers (commit 5c1c32c, and the pressure, bursts and random runs again on
+commit a9db9d4), where all but ``test=tap`` passed. That run fails there
 because the divider has no reset and stays unknown until the first release
 of ``rst_ni``, which the run holds back for its boundary-scan checks in
 reset, so ``fe_clk_o`` does not run. It fails the same way on commit 268bf44

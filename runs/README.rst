@@ -8,6 +8,12 @@ placement. Overflow and DRC are counted once the flow routes.
 ``signoff.csv`` holds the figures of the whole sign-off run ``whole1``, as
 ``signoff run signoff/cic.toml --record`` wrote them.
 
+The records ``bench_weaknesses``, ``bist_faults``, ``netlist_results``,
+``views`` and ``fill_klayout`` were made while their changes were developed
+apart, each on the commit before them (268bf44) with its own change only. The
+commit that such a record names is the one on the main line that holds the
+same change. The merged design is measured in ``closure``.
+
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 Run                           Stage reached      WNS       TNS        Hold     Overflow DRC   Area                  Cells
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======

@@ -5,7 +5,7 @@ This record covers five weaknesses of the testbench and the reference model
 that the runs up to commit 268bf44 left open: assertions that failed before
 any reset, the readers case timed to the clusterizers' latency, the two
 full-bank rules that the model did not follow, ``trig_i`` driven only at
-random delays, and the bench's run time. The figures are from commit e0cc166
+random delays, and the bench's run time. The figures are from commit a9db9d4
 unless a line says otherwise.
 
 Assertions before reset
@@ -24,7 +24,7 @@ every seed tried::
     [0] %Error: event_ctrl.sv:355: Assertion failed in cic_tb.dut.u_core.u_event_ctrl.a_pending
 
 Every assertion now has ``disable iff (!rst_ni)`` on the reset of its own
-clock domain (commit 4bbc439), and checks the same condition after reset.
+clock domain (commit 14cb316), and checks the same condition after reset.
 That alone was not enough, because a simulator acts on an asynchronous reset
 only at its edge. The first ``clk_i`` edge came at time 0 and sampled the
 random state, and a reset level present from time 0 never acted: the
@@ -34,7 +34,7 @@ read ``ID`` as 0000 with ``spi_miso_o`` high outside the data bits (seeds 1
 and 2), and a gated group of the pixel bank's closed flags kept its random
 value, so ``a_write_once`` failed at 52.5 us (seed 15). The bench now holds
 ``test_mode_i`` high and ``spi_cs_ni`` low until both resets fall at 0.5 ns,
-and starts ``clk_i`` at 1 ns (commit 43003af).
+and starts ``clk_i`` at 1 ns (commit d1c2062).
 
 After the change all 11 runs pass from random registers with seeds 1 to 3
 (33 runs) and the smoke run with seeds 1 to 24, with no assertion failure.
@@ -52,14 +52,14 @@ cycles in which the pixel clusterizer read them, with spacings and extra
 strip runs tuned to the present pipelines. A change of latency would have
 moved the reads apart with every run still passing. After those events the
 case now has three more comb events and 15 events every 641 link cycles,
-each with one more strip run in chip 0 than the last (commits a7a68bb and
-e0cc166). Each run delays the strip clusterizer's reads of the later chips
+each with one more strip run in chip 0 than the last (commits 43742ca and
+a9db9d4). Each run delays the strip clusterizer's reads of the later chips
 by one cycle, so the reads step through every cycle of the pixel
 clusterizer's 15-cycle row pair. The strip rows differ from every pixel row,
 so a strip read served the pixel word changes the records.
 
 To stand in for a change of latency, the strip reads of every event of the
-sweep alone (without the tuned events, as in commit a7a68bb) and of the old
+sweep alone (without the tuned events, as in commit 43742ca) and of the old
 case were delayed by 0, 3, 6, 9 and 12 more cycles, with a probe outside the
 repository counting the cycles in which both clusterizers asked one buffer.
 
@@ -80,7 +80,7 @@ failed::
 
     ERROR 79526.985 ns: event 0 differs at word 5 of 74: expected 4480200045102000, got 4810200048a02000 (71 words)
 
-The sweep alone met in chip 0 only, and the mutant run of commit fa1685c
+The sweep alone met in chip 0 only, and the mutant run of commit 4403c64
 showed it: the same mutant in chip 2's buffer alone survived. The tuned
 events therefore stay ahead of the sweep, and the whole case meets in chip 2
 (16 cycles) and chip 0 (40 cycles). The sweep makes sure that some reads
@@ -95,7 +95,7 @@ not follow. The bank decision of a window step is taken before the step's
 own merges land, and finished clusters are written early when the labels
 run out. The model now takes the oldest open entry once for each step of 8
 columns, and counts 95 labels with four fresh ones for the next step
-(commit fcacce9). The clusters case gains two maps.
+(commit cb5e8bd). The clusters case gains two maps.
 
 In the first map, a cluster from chip 2 that was dropped meets the head
 cluster at chip 4 row 11 column 0 and empties the head entry, and two
@@ -121,7 +121,7 @@ seen to change a drop. The interface now says so.
 ``trig_i`` was driven from the machine clock at a random 2 to 13 ns. The
 bursts run now drives it exactly 2 ns after the edge (``+trig_ns=2``) and
 the random run exactly 13 ns (``+trig_ns=13``), and every run checks each
-change at the pad against the window (commit 7fa7c6a). The link lines stay
+change at the pad against the window (commit e86941b). The link lines stay
 driven from ``fe_clk_o``. From the sign-off run's logs::
 
     594593.884 ns: trig_i changed 72 times, 2.000 to 2.000 ns after a machine clock edge
@@ -138,10 +138,10 @@ The spi and tap runs queue no frame at the front ends, so their resets now
 last 40 link cycles, which the interface allows, and the 1 ns reset steps of
 the resets run last 300 link cycles, which outlast their one queued frame
 and its delay. The resets run keeps the minimum length at power-up and
-behind 16 pending triggers (commit 041ed02).
+behind 16 pending triggers (commit 5c1c32c).
 
 =================== ========================== ==========================
-Run                 commit 268bf44             commit e0cc166
+Run                 commit 268bf44             commit a9db9d4
 =================== ========================== ==========================
 workload            230 us, 3.1 s              230 us, 2.8 s
 random              691 us, 6.6 s              691 us, 6.9 s
@@ -189,7 +189,7 @@ Mutants
 -------
 
 ``signoff run signoff/cic.toml --only mutants -j 4`` took 1,501 s on commit
-e0cc166. Against the whole sign-off run on commit 826a9e6 the first bar
+a9db9d4. Against the whole sign-off run on commit 826a9e6 the first bar
 holds and the control bar is missed by one::
 
     fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
@@ -200,11 +200,11 @@ holds and the control bar is missed by one::
 Run                         All (of 30)  Control (20)
 =========================== ============ ============
 commit 826a9e6, ``whole1``  26           14
-commit fa1685c              25           13
-commit e0cc166              26           13
+commit 4403c64              25           13
+commit a9db9d4              26           13
 =========================== ============ ============
 
-On commit fa1685c the readers sweep alone met in chip 0 only, so the strip
+On commit 4403c64 the readers sweep alone met in chip 0 only, so the strip
 grant of chip 2 that ignores a pixel request survived, and the tuned events
 were put back ahead of the sweep. Survivor 104 keeps ``carry_valid_q`` at its
 start value. From a zero start the carry is never added and the bursts run

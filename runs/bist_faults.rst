@@ -27,13 +27,13 @@ Faults in the bench
 
 The first version bound an injector module to both kit macro models and
 reached their arrays by hierarchical reference. The sign-off's design check
-refused it (commit 0afd8d7, ``signoff run signoff/cic.toml --only
+refused it (commit 0b92ff7, ``signoff run signoff/cic.toml --only
 design,bench -j 4``)::
 
     FAIL  design       13 of 14 items passed, 2 s
             fail bench/inside: 2 places where the bench reaches inside the design: tb/sram_fault.sv:77 bind RM_IHPSG13_1P_256x64_c2_bm_bist, tb/sram_fault.sv:84 bind RM_IHPSG13_1P_512x32_c2_bm_bist
 
-The injector therefore moved into the macro models (commit 81a3387). The
+The injector therefore moved into the macro models (commit d1185f1). The
 testbench arms faults only by writing the table in ``tb/sram_fault_pkg.sv``.
 The sign-off compiles the bench's packages ahead of the macro models, so
 that package is both a model file and a bench file, with an include guard.
@@ -73,8 +73,8 @@ Results
 -------
 
 The bench run ``test=bist_faults`` with seed 1, in Verilator in the sign-off
-(commit fb4be0a, ``signoff run signoff/cic.toml --only design,bench -j 4``,
-and the same lines on commit ee70cbf), drew these faults. Every
+(commit 4b2f610, ``signoff run signoff/cic.toml --only design,bench -j 4``,
+and the same lines on commit 7ea3887), drew these faults. Every
 ``BIST_RESULT`` equalled the model, every macro without a fault read zero,
 and ``BIST_STATUS`` and ``STATUS`` bits 4:2 read ``110`` after each run.
 
@@ -128,7 +128,7 @@ does. The netlist runs start from unknown registers and SRAM words.
 
 The sign-off's macro check, which holds each macro's LEF, Liberty and model
 to the same pins, passed 11 of 11 with the testbench's models on the routed
-layout of commit 826a9e6 (commit 1d2232c, ``signoff run signoff/cic.toml
+layout of commit 826a9e6 (commit 882c498, ``signoff run signoff/cic.toml
 --only macros -j 4 -D layout=...``).
 
 Checks seen to fail
@@ -149,7 +149,7 @@ Mutants
 -------
 
 ``signoff run signoff/cic.toml --only mutants -j 4 --out build/mutants`` on
-commit 35338f6 took 1,391 s::
+commit d2720bc took 1,391 s::
 
     90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
     80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
@@ -158,7 +158,7 @@ commit 35338f6 took 1,391 s::
 Run                                         All (of 30)  Control (20)
 =========================================== ============ ============
 whole sign-off ``whole1``, commit 826a9e6   26           14
-with ``bist_faults``, commit 35338f6        27           16
+with ``bist_faults``, commit d2720bc        27           16
 =========================================== ============ ============
 
 The three memory-test survivors are caught by ``bist_faults``:

@@ -4,7 +4,7 @@ Netlist simulations of the routed chip
 The acceptance asks for the scan and BIST simulations to pass on the routed
 netlist. They ran on a complete build of commit 268bf44: the stamps of its
 synthesis and final stages hash to the same inputs as that commit's files.
-The tests are those of commit 83e31c5, and the results below come from one
+The tests are those of commit 8dd2109, and the results below come from one
 run of ``make netlist-sims SCAN_SHIFT_THREADS=2 SCAN_CAPTURE_THREADS=2
 BIST_SIM_THREADS=2`` at that commit. The kit's cell, pad and SRAM models were
 used, and every flop, latch and SRAM word started unknown.

@@ -14,7 +14,7 @@ the copy, because a fresh clone's scripts are newer than it and make would
 otherwise rerun it, although its inputs are unchanged.
 
 The views were written by ``make views`` and read back by
-``make -k -j 4 views-check``, both at commit c489679. The first ``make views``
+``make -k -j 4 views-check``, both at commit d827213. The first ``make views``
 took 3 min 11 s, two minutes of it in the extraction. The read-back took
 2 min 33 s with four jobs.
 
