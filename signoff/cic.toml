@@ -61,3 +61,9 @@ reason = "the output pads drive the 5 pF board load, above their Liberty limit a
 hold = { scan_en_i = 0, test_mode_i = 0 }
 stage = "layout"
 reason = "the scan flops and their chains are put in after the floorplan and the first global placement"
+
+# The kit's extra rules run on one core for over three hours on this die, and a
+# release of over 10,000 cells leaves them out too. The fill rules among them
+# (least fill width and space) are run on the final GDS by the kit's deck alone.
+[decks]
+extra_rules = false
