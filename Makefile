@@ -422,7 +422,7 @@ $(VIEWS_CHECK_DIR)/gds.done: FORCE
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@echo "read-back gds: $(VIEWS_CHECK_DIR)/gds.rpt"
 	@timeout $(VIEWS_CHECK_WALL) python3 scripts/check_views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --def $(VIEWS_LAYOUT).def \
-	  --top $(TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' --cells sealring_top $(TOP)_GDS_FILL --report $(VIEWS_CHECK_DIR)/gds.rpt
+	  --top $(TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' --cells sealring_top $(TOP)_FILL --report $(VIEWS_CHECK_DIR)/gds.rpt
 
 # Every stage to the GDS, the whole sign-off, and the project's own checks of the
 # routed chip. The checks run even when sign-off fails, so that one run lists
