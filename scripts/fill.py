@@ -255,6 +255,7 @@ def fill_job(job):
 
     fill = {key: [] for key in job["fill"]}
     drawn = {}
+    by_stage = [0] * len(job["stages"])
     for i in range(len(edges) - 1):
         for j in range(len(edges) - 1):
             box = db.Box(edges[i], edges[j], edges[i + 1], edges[j + 1])
@@ -285,9 +286,11 @@ def fill_job(job):
                 for key, boxes in place(free, patterns, units).items():
                     placed.setdefault(key, []).extend(boxes)
                     filled.insert(boxes)
+                    by_stage[stage] += sum(b.area() for b in boxes) * grid * grid
             for key, boxes in placed.items():
                 fill[key] += [(b.left * grid, b.bottom * grid, b.right * grid, b.top * grid) for b in boxes]
-    return "fill", job["name"], ({key: sorted(boxes) for key, boxes in fill.items()}, drawn), time.time() - start
+    fill = {key: sorted(boxes) for key, boxes in fill.items()}
+    return "fill", job["name"], (fill, drawn, by_stage), time.time() - start
 
 
 def hard_area_job(task):
@@ -380,7 +383,8 @@ def main():
             if kind == "fill":
                 fills[key] = result[0]
                 drawn.update(result[1])
-                print(f"{key}: fill placed in {seconds:.0f} s", flush=True)
+                stages = ", ".join(f"{100 * area / max(sum(result[2]), 1):.0f}%" for area in result[2])
+                print(f"{key}: fill placed in {seconds:.0f} s, area by stage {stages}", flush=True)
             else:
                 hard_area[key] = result
 
@@ -404,7 +408,7 @@ def main():
             print(f"{name}: {len(fills[job['name']][key])} fill shapes on {spec[0]}/{spec[1]}", flush=True)
 
     options = db.SaveLayoutOptions()
-    options.write_timestamp = False
+    options.gds2_write_timestamps = False
     layout.write(args.output, options)
 
     failed = []
