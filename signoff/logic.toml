@@ -23,6 +23,7 @@ reason = "the chip select is synchronized into the core clock, which releases th
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi_slave.command_q", "u_core.u_spi_slave.wr_data_q"]
+to = ["u_core.u_config_regs.*"]
 reason = "address and write data are held from bit 8 and bit 32 of a frame until the next frame, and the registers load them only on the edge of the synchronized toggle"
 
 [[crossing]]
