@@ -40,6 +40,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `bist_faults`_                bench, mutants,
                               BIST
 `bench_weaknesses`_           bench, mutants
+`fill_klayout`_               GDS fill, density                                               2,029.86 um
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -62,3 +63,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _netlist_results: netlist_results.rst
 .. _bist_faults: bist_faults.rst
 .. _bench_weaknesses: bench_weaknesses.rst
+.. _fill_klayout: fill_klayout.rst
