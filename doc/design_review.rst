@@ -204,8 +204,10 @@ Second review
        edges), ``trig_i`` from the machine clock at exactly 2 ns
        (``test=bursts,trig_ns=2``) and 13 ns (``test=random,trig_ns=13``);
        sign-off timing of ``trig_i`` and ``link_i``
-     - bench runs pass; timing met (``whole1``), with ``trig_i`` still timed
-       from ``fe_clk_o`` (Constraints, open points)
+     - bench runs pass; timing met, with ``trig_i`` timed against the
+       machine clock at the ``clk_i`` pin: setup +10.23 ns and hold
+       +1.08 ns at the slow corner (sign-off run of commit e1ef859,
+       ``runs/closure.rst``)
    * - R6
      - Which clusters were dropped depended on how full the output buffer
        was.
@@ -215,3 +217,15 @@ Second review
      - ``test=clusters`` (800 isolated hits, an entry emptied in the step of
        a start, early records with a full bank), model test of the wait rule
      - pass
+
+Changes after the reviews
+-------------------------
+
+Two changes to the architecture came after both reviews and have not been
+through a review of their own. The pixel clusterizer was pipelined (commit
+502dd69) so that its label map lags the window by one step, which departs
+from the single-cycle merge loop that the fix for O1 assumed. It is covered
+by ``test=clusters`` and the model's whole-strip labelling, both passing. The
+trigger input is now referred to the machine clock at the ``clk_i`` pin
+instead of ``fe_clk_o`` (Timing constraints, "Proof of the trigger
+multicycle"), covered by the runs and the timing named under R5.

@@ -41,6 +41,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
                               BIST
 `bench_weaknesses`_           bench, mutants
 `fill_klayout`_               GDS fill, density                                               2,029.86 um
+`closure`_                    sign-off, stopped  0.000     0.000      0.094    0        1     2,029.86 um, 56.03%   72,853
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -64,3 +65,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _bist_faults: bist_faults.rst
 .. _bench_weaknesses: bench_weaknesses.rst
 .. _fill_klayout: fill_klayout.rst
+.. _closure: closure.rst

@@ -57,8 +57,8 @@ figures need, took the rest. The same run at ``--jobs 1`` took 1,807 s.
 
 The two runs differed only in the dates of the library and cell records,
 because KLayout's GDS writer dates them unless ``gds2_write_timestamps`` is
-off, which the script now sets (commit 7ee06f9). Every other record of the
-18,269,096 was the same. Two runs of commit 7ee06f9 at ``--jobs 1`` then gave
+off, which the script now sets (commit 5190926). Every other record of the
+18,269,096 was the same. Two runs of commit 5190926 at ``--jobs 1`` then gave
 the same file to the byte (SHA-256 ``0a384f84...f7c87b``, 216,067,264 bytes),
 and it equals the 4-job run but for those dates. All figures below are of
 this output. No Activ or GatPoly fill shape lies over or within 1.9 um of the
