@@ -79,13 +79,16 @@ TOP_METAL_PATTERNS = [box_pattern(6, 6, 4), box_pattern(5, 5, 3.5)]
 # Metal fill comes in stages. The first keeps 1 um from drawn metal and runs
 # everywhere; the closer ones run only in tiles still under the target, to add
 # as little coupling to signal wires as the density allows.
+# Hard cells (pads, SRAMs) are kept out by their outline, at the first stage's
+# distance, since the script reads none of their shapes: the top metals' 3 um
+# fill-to-metal rule then holds against a pad cell's own TopMetal1 and TopMetal2.
 def metal_job(name, stages, outside_cells=False, target=0.33):
     layer = METALS[name]
     keep = [((layer, NO_FILL_DATATYPE), 1.0), (NO_METAL_FILL, 1.0), (PASSIV, 5.0),
             (TRANS, 4.9 if layer > 100 else 1.0)]
     return {"name": name, "fill": {None: (layer, FILL_DATATYPE)}, "density": {name: [(layer, 0)]},
             "drawn": [(layer, 0), (layer, 2), (layer, 29)], "keep": keep, "outside_cells": outside_cells,
-            "cell_keep": 1.0, "stages": stages, "target": target}
+            "cell_keep": stages[0][0], "stages": stages, "target": target}
 
 
 METAL_STAGES = [(1.0, STAGE_PATTERNS[0]), (0.5, STAGE_PATTERNS[1]), (0.45, STAGE_PATTERNS[2])]
