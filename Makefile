@@ -38,7 +38,7 @@ include tools/sdf.mk
 include tools/bench_sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims bench-sim equivalence early reset-xcheck picture clean FORCE
+.PHONY: all ci signoff check-scan-routed synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims bench-sim equivalence early reset-xcheck picture clean FORCE
 
 all: stitch
 
@@ -46,6 +46,9 @@ all: stitch
 
 # the sign-off checks of CI run alone, so they may take most of the machine
 SIGNOFF_THREADS ?= 14
+# more options of the whole sign-off run: --record renews runs/signoff.csv after a
+# change that moves the figures, --release applies the release bars
+SIGNOFF_ARGS ?=
 
 ci: model reset-xcheck
 	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
@@ -258,6 +261,14 @@ check-hold-buffers: $(BUILD_DIR)/$(HOLD_STAGE)/area.rpt
 SIGNAL_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5
 ROUTING_LAYERS = $(SIGNAL_LAYERS),TopMetal1,TopMetal2
 
+# the scan chains, their lockup latches and the scan enable, traced through the
+# routed DEF's inverter pairs and hold delay cells; SCAN_DEF may name another DEF,
+# such as one written by scripts/bypass_lockup.py
+SCAN_DEF ?= $(FINAL_DIR)/$(TOP).def
+check-scan-routed: $(SCAN_DEF)
+	python3 scripts/check_floorplan.py --def $< --floorplan $(BUILD_DIR)/floorplan/floorplan.rpt \
+	  --pads $(PAD_LIST) --config flow/config.mk --only scan/
+
 check-routing-layers: $(FINAL_DIR)/$(TOP).def
 	python3 scripts/check_routing_layers.py --def $< --lef $(TECH_LEF) \
 	  --layers $(SIGNAL_LAYERS) --all-layers $(ROUTING_LAYERS)
@@ -428,9 +439,9 @@ $(VIEWS_CHECK_DIR)/gds.done: FORCE
 # routed chip. The checks run even when sign-off fails, so that one run lists
 # every miss.
 signoff: $(FINAL_GDS)
-	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/cic; status=$$?; \
+	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/cic; status=$$?; \
 	  $(MAKE) netlist-sims; sims=$$?; \
-	  $(MAKE) -k check-routing-layers check-utilization check-hold-buffers check-clocks check-pad-supply \
+	  $(MAKE) -k check-routing-layers check-scan-routed check-utilization check-hold-buffers check-clocks check-pad-supply \
 	    check-macro-power POWER_DIR=$(BUILD_DIR)/signoff/cic; checks=$$?; \
 	  test $$status -eq 0 -a $$sims -eq 0 -a $$checks -eq 0
 

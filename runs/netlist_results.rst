@@ -113,6 +113,14 @@ the same gate 45 ns slow (slow SDF)         capture, slow      BENCH PASS, 0 vio
 clock pin of chip 0's ``port_q[2]`` 3 ns    capture, fast      chain 1 shifted 32 of the 66 bits after the
 late (fast SDF)                             delays             response wrong, and the responses of all eight
                                                                chains differ from the reference, BENCH FAIL
+lockup latch bypassed in the routed DEF     routed layout      ``scan_lockup_0_1`` shorted by
+                                            check              ``scripts/bypass_lockup.py``: ``FAIL
+                                                               scan/lockups: chain 0 changes from
+                                                               ('u_pad_clk_i', 'rise') to
+                                                               ('u_core.u_clock_reset.u_spi_clk_mux.u_cell',
+                                                               'fall') before
+                                                               u_core.u_spi_slave.out_q[5]$_DFF_NN0_ with 0
+                                                               lockup latches``
 =========================================== ================== ==================================================
 
 A bypassed lockup latch is not caught by the simulations, with or without
@@ -125,10 +133,17 @@ a flop's clock-to-output delay, so the shift works without the latch.
 Bypassing ``scan_lockup_0_0`` also passed a fast-corner shift run by hand,
 with 60 ps between its flops.
 The latch is a margin against clock skew that these corners do not use up.
-The layout check (``make check-floorplan``) finds the missing latch, but
-only in the stitched DEF. On the routed DEF its chain trace stops at the
-first hold buffer of each chain (``FAIL scan/chains: chain lengths [178, 14,
-31, 38, 20, 227, 1, 1]``), so it cannot be run there.
+The layout check (``make check-floorplan``) finds the missing latch in the
+stitched DEF. On the routed DEF its chain trace first stopped at the first
+hold buffer of each chain (``FAIL scan/chains: chain lengths [178, 14, 31,
+38, 20, 227, 1, 1]``). It now passes the inverter pairs and delay cells that
+hold repair puts into the chains, and ``make check-scan-routed`` runs its
+scan items on the final DEF (part of ``make signoff``). On the final DEF of
+the closure layout it passes: eight chains of 1,367 or 1,368 flops, 10,938
+scan flops each on one chain, 13 lockup latches at the 13 changes of clock
+or edge. ``scripts/bypass_lockup.py`` writes a copy of a DEF with one latch
+shorted out; with ``scan_lockup_0_1`` bypassed in the routed DEF, the check
+fails (last row of the table below).
 
 The 45 ns delay on ``_111684_`` went unseen because the gate's output did
 not change in the capture cycle of this pattern, so a late value was never
@@ -137,9 +152,9 @@ sampled. One pattern sees only the paths that it toggles in that cycle.
 Not checked
 -----------
 
-* The latches of the routed netlist. Neither simulation can see a bypassed
-  latch, and the layout check reads only the stitched DEF. Routing keeps the
-  chains, but nothing here proves that.
+* The latches of the routed netlist in simulation. Neither simulation can
+  see a bypassed latch; the routed layout check (``make check-scan-routed``)
+  stands in for them.
 * BIST with delays. The BIST run has no delays, so its timing at 120 MHz
   rests on the sign-off timing of the bist mode.
 * Capture coverage. One seeded pattern ran, and no test pattern set or fault

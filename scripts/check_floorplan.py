@@ -102,10 +102,13 @@ def box(component, master, units):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, prefix=""):
         self.failures = 0
+        self.prefix = prefix
 
     def item(self, name, passed, message):
+        if not name.startswith(self.prefix):
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {message}")
         if not passed:
             self.failures += 1
@@ -118,6 +121,8 @@ def main():
     parser.add_argument("--pads", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--only", default="", help="judge only the items whose names start so, such as scan/ "
+                        "on the routed DEF, where the floorplan's figures no longer hold")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -128,7 +133,7 @@ def main():
     masters, layers, grid = read_lefs(lefs)
     units, die, rows, components, pins, nets, net_layers, special = read_def(arguments.def_path)
     report = dict(line.split()[:2] for line in open(arguments.floorplan) if line.strip() and not line.startswith("macro "))
-    check = Checker()
+    check = Checker(arguments.only)
 
     def micron(value):
         return value / units
@@ -362,7 +367,8 @@ def main():
     exits = {int(found[1]): name for name in components
              if (found := re.search(r"g_scan_out\[(\d+)\]\.u_scan_out_mux\.u_cell$", name))}
     latch = re.compile(r"^sg13g2_dllrq_")
-    hop_cells = re.compile(r"^sg13g2_buf_")
+    # a routed chain also passes inverter pairs and delay cells of hold repair
+    hop_cells = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_")
 
     def following(net, chain):
         return [(instance, pin, inverted) for instance, pin, inverted in reach(net, hop_cells)
