@@ -249,7 +249,7 @@ Scan chains
 ~~~~~~~~~~~
 
 The eight chains hold 10,938 flops and 13 lockup latches. The 167 flops of
-the TAP are on no chain. Chains 1 and 5 each hold a group of falling-edge
+the TAP are on no chain. Chains 0 and 2 each hold a group of falling-edge
 flops behind a rising-to-falling lockup latch, and such a group shifts in one
 cycle fewer than it has flops. A bit driven before rising edge n therefore
 reaches ``dout_o[c]`` before rising edge n plus the chain's shift cycles, and
@@ -258,12 +258,12 @@ reaches ``dout_o[c]`` before rising edge n plus the chain's shift cycles, and
 ======= =============== ============= ====== ============== ============
 Chain   Scan input      Scan output   Flops  Lockup latches Shift cycles
 ======= =============== ============= ====== ============== ============
-0       ``link_i[0]``   ``dout_o[0]`` 1,368  1              1,368
-1       ``link_i[4]``   ``dout_o[1]`` 1,367  4              1,366
-2       ``link_i[8]``   ``dout_o[2]`` 1,367  1              1,367
+0       ``link_i[0]``   ``dout_o[0]`` 1,368  4              1,367
+1       ``link_i[4]``   ``dout_o[1]`` 1,367  1              1,367
+2       ``link_i[8]``   ``dout_o[2]`` 1,367  3              1,366
 3       ``link_i[12]``  ``dout_o[3]`` 1,367  1              1,367
 4       ``link_i[16]``  ``dout_o[4]`` 1,368  1              1,368
-5       ``link_i[20]``  ``dout_o[5]`` 1,367  3              1,366
+5       ``link_i[20]``  ``dout_o[5]`` 1,367  1              1,367
 6       ``link_i[24]``  ``dout_o[6]`` 1,367  1              1,367
 7       ``link_i[28]``  ``dout_o[7]`` 1,367  1              1,367
 ======= =============== ============= ====== ============== ============

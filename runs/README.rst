@@ -5,7 +5,7 @@ Each run that decided something has a record of its own. Times are in ns at
 the slow corner, and area is the core side with the utilization after
 placement. Overflow and DRC are counted once the flow routes.
 
-``signoff.csv`` holds the figures of the whole sign-off run ``whole1``, as
+``signoff.csv`` holds the figures of the closure layout (commit a8143c4), as
 ``signoff run signoff/cic.toml --record`` wrote them.
 
 The records ``bench_weaknesses``, ``bist_faults``, ``netlist_results``,
