@@ -1,6 +1,10 @@
 include = ["signoff/cic.limits.toml", "signoff/logic.toml", "signoff/coverage.toml", "signoff/power.toml"]
 design = "design.json"
 
+# the layout extraction of LVS took 47 minutes alone on the filled die and
+# passed the 60-minute time-out beside the other checks
+patience = 3
+
 # routed chip, or an earlier stage with -D layout=build/stitch/cic_chip
 [vars]
 layout = "build/final/cic_chip"
