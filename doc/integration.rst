@@ -5,8 +5,9 @@ Bensheim-CIC is a flat die of 2,755.62 um square in IHP SG13G2 with 80 pads.
 The module's link chip supplies the 120 MHz clock, the reset and the
 trigger. The chip clocks the eight front ends through ``fe_clk_o``, receives
 their frames on ``link_i`` and sends the event data to the link chip on eight
-DDR lines with ``dclk_o``. The design is not signed off (see Estimated and
-unchecked).
+DDR lines with ``dclk_o``. Release 1.0 is commit 5e7f0b5, and its sign-off
+status and figures are given in the README and the release note
+(``runs/release_1.0.rst``).
 
 Pads and package
 ----------------
@@ -111,10 +112,12 @@ machine clock, which must reach the chip edge-aligned with ``clk_i`` at the
 ``clk_i`` pin. The front ends launch ``link_i`` from ``fe_clk_o`` as they
 receive it, and the link budget counts from ``fe_clk_o`` at the chip's pin.
 The board delay to the front end and back and the front end's own delay
-must therefore fall within 2 to 13 ns. After
-routing ``fe_clk_o`` lags ``clk_i`` by 8.41 to 9.58 ns at the slow corner and
-3.77 to 4.05 ns at the fast corner, and ``dclk_o`` by 7.39 to 8.08 ns and
-3.34 to 3.41 ns (commit ef3781e, make check-clocks).
+must therefore fall within 2 to 13 ns. After the clock tree ``fe_clk_o``
+lags ``clk_i`` by 7.42 to 9.81 ns at the slow corner and 3.49 to 4.49 ns at
+the fast corner, and ``dclk_o`` by 6.92 to 7.66 ns and 3.32 to 3.56 ns
+(``make check-clocks`` on commit a8143c4, placement parasitics, no derates).
+The Liberty models of the hand-off views give the routed clock-to-output
+delays.
 
 The receiver of the output lines samples ``dout_o`` at both edges of
 ``dclk_o`` and has 3.333 ns of setup and 4.167 ns of hold before the trace
@@ -150,14 +153,17 @@ dbd5b8c, sign-off run full6   readout   39       32.5
 ef3781e, make power-ir        readout   46.4     38.7
 ef3781e, make power-ir        BIST      102.1    85.1
 826a9e6, sign-off run whole1  BIST      101.2    84.3
+a8143c4, sign-off power run   BIST      114.3    95.2
 ============================= ========= ======== ==============
 
-BIST on all 11 macros is the heavier workload. The whole1 figure is the one
-of the frozen layout with its metal fill. At 1.25 times that power a rail
-carries 105 mA. In the run of the supply pad straps the heaviest pad carried
-24% of its rail, which is about 20 mA at the whole1 BIST power (estimate).
-The static drop in whole1 is 0.53% on VDD and 0.65% on VSS, against 1.6% at
-the workload's own power.
+BIST on all 11 macros is the heavier workload. The a8143c4 figure is that of
+the released layout. It carries the macros' full access power (70.57 mW),
+which the power analysis alone reads 12.65 mW low (``runs/closure.rst``,
+Macro power). At 1.25 times that power a rail carries 119 mA. In the run of
+the supply pad straps the heaviest pad carried 24% of its rail, which is
+about 23 mA at this power (estimate). The static drop is 0.62% on VDD and
+0.75% on VSS, against 1.6% at the workload's own power, and 0.78% and 0.94%
+at 1.25 times that power.
 
 The IOVDD current was not measured. The board loads alone take about 7 mA
 (estimate, 5 pF at 3.3 V on the eight output lines, ``dclk_o`` and
@@ -176,49 +182,55 @@ Scan test and the tests for production are described under Production test.
 Estimated and unchecked
 -----------------------
 
-* The design is not signed off. The GDS of commit 826a9e6 fails nine fill
-  and density rules of DRC (the width and spacing of the top-metal fill, 800
-  um windows of Metal2 to Metal5 over the core, and global Activ 0.005 points
-  short of 35%). Every other DRC rule and LVS pass. Sign-off notes 976
-  markers of the kit's bond pad against its I/O cell and does not count
-  them.
-* ``trig_i`` is timed against the machine clock at ``clk_i`` since commit
-  004ef0c, which came after the sign-off run whole1. Its slack under these
-  constraints has not been through a sign-off run.
+* The extracted timing does not see the metal fill, which the GDS alone
+  holds. Its coupling to signal wires has not been estimated.
+* The kit's extra DRC rules, the least width and spacing of fill among them,
+  were not run on the released GDS. Sign-off runs the main rules with the
+  density rules, as a release of over 10,000 cells does. Sign-off notes 976
+  markers of the kit's bond pad against its I/O cell and does not count them.
 * The release window of ``rst_ni`` is not timed as an input budget. Only the
   bound of one core period is checked.
 * The currents are the analysis's total power divided by 1.2 V. How much of
   it is the pad cells' own draw was not examined, and the drop analysis
-  leaves the pads' current out. The power analysis reads the macro power 18% under the count of accesses times the Liberty
-  energies (57.92 against 70.58 mW in whole1). With the count, BIST draws
-  about 113.9 mW, or 94.9 mA (estimate).
-* The IOVDD current and the currents of single pads in whole1 were not
-  measured. The figures above are estimates.
+  leaves the pads' current out.
+* The IOVDD current and the currents of single pads were not measured. The
+  figures above are estimates.
 * The drop is analysed from the pad pins inward. Bond wires, package and
   board are outside it, and the current density in the core ring was not
   checked. The north and west sides hold no I/O supply pads, and the I/O
   supply of their input pads along the pad ring was not analysed.
 * Simultaneous switching of the output pads (the eight lines and ``dclk_o``
   on the east side) into their 5 pF loads was not analysed.
-* The forwarded clock latencies are those of commit ef3781e, before the RTL
-  freeze, and were not recorded on the frozen layout.
+* No test pattern set or fault coverage figure exists for scan. One seeded
+  capture pattern was simulated.
 * No package or bond plan has been made for the die.
 
 Hand-off views
 --------------
 
-The flow builds the views below so far. The GDS, the LEF abstract, the
-Liberty timing views and the extracted parasitics need the routed layout and
-are not built yet.
+``make views`` writes the views below into ``build/views/`` from the routed
+layout, and ``make views-check`` reads each one back. Their contents and
+read-back are described in ``runs/views.rst``, and the release note lists
+the results on the released layout.
 
-======================================= ========================================
-View                                    Content
-======================================= ========================================
-``build/stitch/cic_chip.v``             placed netlist with scan chains
-``build/stitch/cic_chip.def``           placed layout with scan chains
-``constraints/*.sdc``                   constraints of the four modes
-``flow/pad_list.tsv``                   pads by side and position
-======================================= ========================================
+=========================== ==================================================
+View                        Content
+=========================== ==================================================
+``cic_chip.gds``            layout with seal ring and metal fill, as sign-off
+                            reads it
+``cic_chip.v``              routed netlist
+``cic_chip.pg.v``           routed netlist with the supply connections of
+                            cells, pads and macros
+``spef/CORNER.spef``        parasitics at ``slow_1p08V_125C``,
+                            ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``cic_chip.lef``            abstract: outline, bond-pad pins, obstructions
+``lib/cic_chip_CORNER.lib`` timing models of the ports in func mode, one per
+                            corner
+``sdc/MODE.sdc``            constraints of func, bist, scan_shift and
+                            scan_capture
+``pads.tsv``                all 80 pads with side, position, cell, signal,
+                            direction and supplies
+=========================== ==================================================
 
 The constraints are described in ``doc/constraints.rst``. Scan chain c enters
 at ``link_i[4c]`` and leaves at ``dout_o[c]`` with ``test_mode_i`` high.
