@@ -42,9 +42,11 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `bench_weaknesses`_           bench, mutants
 `fill_klayout`_               GDS fill, density                                               2,029.86 um
 `closure`_                    sign-off, stopped  0.000     0.000      0.094    0        1     2,029.86 um, 56.03%   72,853
+`release_1.0`_                sign-off, release  0.000     0.000      0.094    0        0     2,029.86 um, 56.03%   72,818
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
+.. _release_1.0: release_1.0.rst
 .. _constraint_check: constraint_check.rst
 .. _equivalence_pad_models: equivalence_pad_models.rst
 .. _place_first_full: place_first_full.rst

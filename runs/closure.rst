@@ -289,3 +289,12 @@ Every miss is listed in ``signoff/pending``.
   run on the final GDS.
 - The fill's coupling to signal wires is not in the extracted timing.
 - Release 1.0 and ``signoff run --release`` were not run.
+
+After this pass
+---------------
+
+The fill now keeps its top-metal squares 3.5 um from the outline of every
+pad cell (commit 05bcfd3), and the release run of commit 5e7f0b5 passed DRC
+with the density rules. The same run compared its figures with the record
+renewed at commit a8143c4 and passed. Its LVS stopped at the extraction's
+time-out (``runs/release_1.0.rst``).
