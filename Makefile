@@ -439,10 +439,12 @@ $(VIEWS_CHECK_DIR)/gds.done: FORCE
 # at ground, and setup and hold of every mode with and without it. It reads the
 # final layout and the parasitics that sign-off extracted from it, and is part
 # of neither make signoff nor CI. FILL_COUPLING_STAGES picks fill stages by
-# their distance from drawn metal (1.0, 0.5, 0.45, and 3.5 on the top metals).
+# their distance from drawn metal (1.0, 0.5, 0.45, and 3.5 on the top metals),
+# and FILL_COUPLING_PLACES the fill beside, above or below the wires.
 .PHONY: fill-coupling
 FILL_COUPLING_SPEF_DIR ?= $(BUILD_DIR)/signoff/cic/parasitics
 FILL_COUPLING_STAGES ?= 1.0,0.5,0.45,3.5
+FILL_COUPLING_PLACES ?= beside,above,below
 FILL_COUPLING_DIR ?= $(BUILD_DIR)/fill_coupling
 FILL_COUPLING_JOBS ?= 2
 
@@ -451,7 +453,7 @@ fill-coupling:
 	  --tech-lef $(TECH_LEF) --spef-dir $(FILL_COUPLING_SPEF_DIR) \
 	  --stack $(KLAYOUT_PATH)/tech/d25/sg13g2_beol.lyd25 --itf $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf \
 	  --timing-script flow/fill_coupling_timing.tcl --sdc-dir $(SDC_DIR) --modes $(subst $(space),$(comma),$(MODES)) \
-	  --stages $(FILL_COUPLING_STAGES) --jobs $(FILL_COUPLING_JOBS) --out $(FILL_COUPLING_DIR)
+	  --stages $(FILL_COUPLING_STAGES) --places $(FILL_COUPLING_PLACES) --jobs $(FILL_COUPLING_JOBS) --out $(FILL_COUPLING_DIR)
 
 # Every stage to the GDS, the whole sign-off, and the project's own checks of the
 # routed chip. The checks run even when sign-off fails, so that one run lists

@@ -45,14 +45,21 @@ puts $channel "run $mode $corner [file normalize $::env(SPEF)] unannotated $unan
 foreach {delay kind} {max setup min hold} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst {}
+  set negative {}
   foreach end $ends {
     set class [path_class $end]
     set slack [get_property $end slack]
     if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
       dict set worst $class [list $slack $end]
     }
+    if {$slack < 0} {
+      dict incr negative $class
+    }
   }
   puts $channel "endpoints $kind [llength $ends]"
+  dict for {class count} $negative {
+    puts $channel "negative $kind $class $count"
+  }
   dict for {class entry} $worst {
     lassign $entry slack end
     set nets {}

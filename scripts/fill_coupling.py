@@ -37,6 +37,7 @@ STAGE_SIZES = {
 SIDEWALL_FRINGE = 1.4
 LATERAL_REACH_UM = 2.0
 
+PLACES = ["beside", "above", "below"]
 CLASSES = ["register", "latch", "reset", "input_port", "output_port"]
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SPEF_CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
@@ -176,7 +177,7 @@ def fill_stage(edges, layer, edge):
     return None
 
 
-def added_capacitance(wires, fill, edges, levels, permittivity, selected):
+def added_capacitance(wires, fill, edges, levels, permittivity, selected, places):
     epsilon = EPSILON_0 * permittivity
     added = collections.defaultdict(float)
     by_layer_stage = collections.defaultdict(float)
@@ -200,7 +201,7 @@ def added_capacitance(wires, fill, edges, levels, permittivity, selected):
             if (layer, stage) in fill:
                 same_layer += fill[(layer, stage)]
         pairs = 0
-        if not same_layer.is_empty():
+        if "beside" in places and not same_layer.is_empty():
             checked = region.separation_check(
                 same_layer + region, int(LATERAL_REACH_UM * 1000), False, db.Metrics.Projection, None, None, None,
                 True, db.Region.NoOppositeFilter, db.Region.NoRectFilter, False,
@@ -223,6 +224,9 @@ def added_capacitance(wires, fill, edges, levels, permittivity, selected):
             if neighbour is None:
                 continue
             lower, upper = sorted([layer, neighbour], key=STACK.index)
+            place = "above" if neighbour == upper else "below"
+            if place not in places:
+                continue
             gap = gap_um(levels, lower, upper)
             grown = region.sized(int(round(gap * 1000)))
             for stage in selected:
@@ -230,8 +234,7 @@ def added_capacitance(wires, fill, edges, levels, permittivity, selected):
                     continue
                 common = grown.and_(fill[(neighbour, stage)], db.Region.NoPropertyConstraint)
                 for polygon in common.each():
-                    add(polygon.properties()[1], layer, stage, "above" if neighbour == upper else "below",
-                        epsilon * polygon.area() / 1e6 / gap)
+                    add(polygon.properties()[1], layer, stage, place, epsilon * polygon.area() / 1e6 / gap)
                     overlaps += 1
         print(f"{layer}: {region.count()} wire polygons, {pairs} pairs with fill beside, "
               f"{overlaps} overlaps with fill above or below, {time.time() - start:.0f} s", flush=True)
@@ -317,6 +320,7 @@ def read_report(path):
         fail(f"no timing report {path}")
     worst = {}
     nets = {}
+    negative = collections.Counter()
     counted = set()
     unannotated = None
     for line in path.read_text().splitlines():
@@ -325,6 +329,8 @@ def read_report(path):
             continue
         if fields[0] == "worst" and len(fields) == 6:
             worst[(fields[1], fields[2])] = float(fields[3])
+        elif fields[0] == "negative" and len(fields) == 4:
+            negative[(fields[1], fields[2])] = int(fields[3])
         elif fields[0] == "nets" and len(fields) >= 3:
             nets[(fields[1], fields[2])] = fields[3:]
         elif fields[0] == "endpoints" and len(fields) == 3 and int(fields[2]) > 0:
@@ -337,7 +343,7 @@ def read_report(path):
         fail(f"{path}: no register slack for setup and hold")
     if unannotated is None:
         fail(f"{path}: no count of unannotated drivers")
-    return worst, nets, unannotated
+    return worst, nets, unannotated, negative
 
 
 def table(header, rows):
@@ -361,6 +367,7 @@ def main():
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--modes", default="func,bist,scan_shift,scan_capture")
     parser.add_argument("--stages", default=",".join(STAGES))
+    parser.add_argument("--places", default=",".join(PLACES), help="fill beside, above or below the wires")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", type=pathlib.Path, required=True)
@@ -370,6 +377,9 @@ def main():
     unknown = [stage for stage in selected if stage not in STAGES]
     if unknown:
         fail(f"no fill stage {', '.join(unknown)}; the stages are {', '.join(STAGES)}")
+    places = arguments.places.split(",")
+    if not places or set(places) - set(PLACES):
+        fail(f"places must be among {', '.join(PLACES)}, not {arguments.places}")
     spefs = {corner: arguments.spef_dir / f"{corner}.spef" for corner in SPEF_CORNERS}
     inputs = [arguments.gds, arguments.def_path, arguments.netlist, arguments.tech_lef, arguments.stack,
               arguments.itf, arguments.timing_script] + list(spefs.values())
@@ -394,7 +404,7 @@ def main():
     for layer in FILL_LAYERS:
         shapes = ", ".join(f"{counts[(layer, stage)]} at {stage} um" for stage in STAGES if counts[(layer, stage)])
         print(f"fill on {layer}: {shapes or 'none'}", flush=True)
-    added, by_layer_stage, by_kind = added_capacitance(wires, fill, edges, levels, permittivity, selected)
+    added, by_layer_stage, by_kind = added_capacitance(wires, fill, edges, levels, permittivity, selected, places)
 
     per_net = collections.defaultdict(float)
     for (net, _, _, _), value in added.items():
@@ -435,8 +445,8 @@ def main():
                 fail(f"{mode} {corner}: {after} unannotated drivers with the fill, {before} without")
 
     # summary
-    lines = [f"fill stages {', '.join(selected)} um; capacitance added at the nominal corner, "
-             f"times 1.12 at slow and 0.88 at fast"]
+    lines = [f"fill stages {', '.join(selected)} um, {', '.join(places)} the wires; capacitance added at the "
+             f"nominal corner, times 1.12 at slow and 0.88 at fast"]
     total = sum(per_net.values())
     total_before = sum(extracted.values())
     lines.append(f"added {total / 1000:.3f} pF on {len(per_net)} of {len(nets)} nets, against {total_before:.3f} pF "
@@ -448,7 +458,7 @@ def main():
     lines += ["", "added pF by wire layer and fill stage (um)",
               table(["layer"] + selected + ["all"], rows)]
     lines += ["", "added pF by the fill's place",
-              table(["fill", "added pF"], [[kind, f"{by_kind[kind] / 1000:.3f}"] for kind in ("beside", "above", "below")])]
+              table(["fill", "added pF"], [[kind, f"{by_kind[kind] / 1000:.3f}"] for kind in places])]
     largest = sorted(per_net.items(), key=lambda item: -item[1])[:10]
     lines += ["", "nets with the most added capacitance",
               table(["net", "extracted fF", "added fF"],
@@ -471,7 +481,7 @@ def main():
     rows = []
     for mode in modes:
         for kind, check in (("setup", "slow"), ("hold", "fast")):
-            worst, on_path, _ = results[(mode, check, "after")]
+            worst, on_path, _, _ = results[(mode, check, "after")]
             path_nets = sorted(on_path.get((kind, "register"), []), key=lambda net: -per_net.get(plain(net), 0.0))
             listed = ", ".join(f"{net} {1000 * extracted.get(plain(net), 0.0):.1f} + {per_net.get(plain(net), 0.0):.1f}"
                                for net in path_nets[:3])
@@ -479,10 +489,16 @@ def main():
     lines += ["", "nets of the worst register paths with the most added capacitance (extracted + added, fF)",
               table(["mode", "check", "slack", "nets"], rows)]
 
-    negative = [f"{mode} {check} {kind} {name} {value:+.3f}" for (mode, check, which), (worst, _, _) in results.items()
-                if which == "after" for (kind, name), value in worst.items() if value < 0]
-    if negative:
-        lines += ["", "negative slack with the fill's capacitance: " + "; ".join(sorted(negative))]
+    rows = []
+    for mode in modes:
+        for kind, check in (("setup", "slow"), ("hold", "fast")):
+            counts = [results[(mode, check, which)][3] for which in ("before", "after")]
+            if any(counts[1].values()) or any(counts[0].values()):
+                rows.append([mode, kind] + [f"{counts[0][(kind, name)]} -> {counts[1][(kind, name)]}" for name in CLASSES])
+    if rows:
+        lines += ["", "endpoints with negative slack, before -> after", table(["mode", "check"] + CLASSES, rows)]
+    else:
+        lines += ["", "no endpoint has negative slack, with or without the fill's capacitance"]
     summary = "\n".join(lines) + "\n"
     print("\n" + summary, end="")
     (arguments.out / "summary.txt").write_text(summary)
