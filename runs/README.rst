@@ -43,6 +43,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `fill_klayout`_               GDS fill, density                                               2,029.86 um
 `closure`_                    sign-off, stopped  0.000     0.000      0.094    0        1     2,029.86 um, 56.03%   72,853
 `release_1.0`_                sign-off, release  0.000     0.000      0.094    0        0     2,029.86 um, 56.03%   72,818
+`fill_coupling`_              timing, fill bound -0.595               0.058                   2,029.86 um, 56.03%   72,853
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -68,3 +69,4 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _bench_weaknesses: bench_weaknesses.rst
 .. _fill_klayout: fill_klayout.rst
 .. _closure: closure.rst
+.. _fill_coupling: fill_coupling.rst

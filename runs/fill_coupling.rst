@@ -1,0 +1,254 @@
+Fill coupling estimate
+======================
+
+Sign-off extracts the parasitics from the routed database, which holds no
+fill, so its timing does not see the capacitance that the metal fill adds to
+the signal and clock wires. ``make fill-coupling`` (``scripts/fill_coupling.py``
+and ``flow/fill_coupling_timing.tcl``) bounds that capacitance from the filled
+GDS and the routed DEF, writes the sign-off parasitics again with it, and times
+every mode with and without it. The result is an estimate that errs high,
+since the fill is held at ground while the real fill floats.
+
+All figures are of commit 298ca77, on the closure layout with the fill of the
+current ``scripts/fill.py`` (the final stage's input stamp is the same as on
+commit a8143c4), and sign-off's parasitics of that routed layout.
+
+Method
+------
+
+The fill is read from the cell ``cic_chip_FILL`` of the GDS on datatype 22,
+and each shape is given its stage by its size (5 um shapes at 1.0 um from drawn
+metal, 2 um at 0.5 um, 1 um at 0.45 um, and the top-metal squares at 3.5 um).
+A shape of any other size stops the script. The wires of each net are read
+from the routed DEF.
+
+Fill beside a wire is taken from the facing edges of the wire and the fill on
+the same layer within 2 um. The wires of other nets shield the fill behind
+them. Each facing pair of length L and distance s adds 1.4 ε t L / s, the plate
+between the sidewalls raised by 1.4. That factor is the ratio that the kit's
+extraction rules give for two lines of Metal2 to Metal5 at their least spacing
+(about 0.1175 fF/um at 0.21 um), and it is kept at every distance.
+
+Fill above and below a wire is taken on the adjacent layers. The fill area A
+within one gap g of the wire's outline adds ε A / g, so the plate also takes in
+the fringe at the wire's edges. TopMetal1 fill counts above Metal5 wires and
+Metal1 fill below Metal2 wires.
+
+The thicknesses and heights come from the kit's KLayout 2.5D stack
+(``libs.tech/klayout/tech/d25/sg13g2_beol.lyd25``), and the relative
+permittivity from the kit's ITF stack (``libs.tech/parasitics/itf/sg13g2_typ.itf``,
+oxides ox1 to ox5). The script reads both files in place.
+
+============================= ========== ==========
+Layer                         Thickness  Gap above
+============================= ========== ==========
+Metal1                        0.42 um    0.54 um
+Metal2, Metal3, Metal4        0.49 um    0.54 um
+Metal5                        0.49 um    0.85 um
+relative permittivity         4.1
+============================= ========== ==========
+
+Each net's added capacitance is spread over its ground capacitances in the
+SPEF, in proportion to their extracted values, and added to its total. The
+same figure goes into the three files, whose capacitance units of 1.12, 1 and
+0.88 pF then scale it as sign-off scales the rest. The timer reads the routed
+netlist, the corner's cell, pad and SRAM Liberty, the SPEF and
+``constraints/MODE.sdc`` with propagated clocks, loaded as in the timing
+read-back of the hand-off views. It takes the worst path of every endpoint and
+sorts it into the classes of ``scripts/slack_table.py``.
+
+Inputs
+------
+
+============================== ==================================================================
+File                           SHA-256
+============================== ==================================================================
+``cic_chip.gds`` (filled)      b4092e115254745e8c47d97394e3c38c50130261e4108c4bceefa7a66ca41fef
+``cic_chip.def``               ff2c2daa328e859a1eff4345b1e0393b60fc693bab0b6277d5b3afecd18bcf35
+``cic_chip.v``                 0dcd6d82fd4ad45755d670013045ebee84d8d6aa51293740456cdb54cbab7a6b
+``slow_1p08V_125C.spef``       3f2730e251d68b8baac50f3a6d8f34dd654bd45a29c7e0a0bacfc73c9972234f
+``typ_1p20V_25C.spef``         1f2ac6f8b0a73af966af70b4f395add81659a9890189eb42d5bf29c588219bb1
+``fast_1p32V_m40C.spef``       53df18f0b2739061e2f00f189214e581bb6091bf454d51c3cb9a1757eb1e916a
+============================== ==================================================================
+
+The DEF and the netlist are the same to the byte as the final stage's files of
+the layout that sign-off extracted.
+The script counted 28,918 Metal1, 181,805 Metal2, 117,283 Metal3, 116,768
+Metal4, 130,349 Metal5 and 37,352 TopMetal1 fill shapes, as the fill log does.
+
+With the unchanged SPEF the timer gives sign-off's figures: register setup
++0.065 ns in func and bist at the slow corner, the lockup latches at 0, and
+register hold +0.094 ns in the scan modes at the fast corner. Every other class
+of setup at the slow corner and hold at the fast one matches the closure run's
+slack table to the third decimal. Both sessions of
+every mode and corner leave the same 56 drivers unannotated, the nets joined by
+abutment.
+
+Added capacitance
+-----------------
+
+``make fill-coupling FILL_COUPLING_JOBS=1`` adds 225.020 pF to 90,110 of the
+97,435 nets, against 1,181.646 pF extracted (19.04%), at the typical corner.
+
+Added capacitance in pF by wire layer and fill stage
+
+====== ====== ====== ====== ====== =======
+Layer  1.0    0.5    0.45   3.5    all
+====== ====== ====== ====== ====== =======
+Metal2 5.988  16.841 5.375         28.205
+Metal3 24.058 36.938 7.797         68.793
+Metal4 26.409 26.507 2.705         55.621
+Metal5 18.922 16.215 1.176  36.088 72.401
+all    75.377 96.502 17.053 36.088 225.020
+====== ====== ====== ====== ====== =======
+
+The router puts no wire on Metal1, so Metal1 gets none. By place, the fill
+beside the wires adds 47.432 pF, the fill above 106.492 pF and the fill below
+71.095 pF. The close stages add most of the lateral part (14.8 of 15.8 pF on
+Metal2), and the plates above and below make up four fifths of the total.
+
+Nets with the most added capacitance
+
+================================================= ============= ==========
+Net                                               Extracted fF  Added fF
+================================================= ============= ==========
+net12272                                          312.28        195.25
+net12438                                          284.06        174.58
+net13149                                          545.47        166.34
+net3834                                           511.40        155.20
+_000788_                                          158.22        137.30
+================================================= ============= ==========
+
+Slack
+-----
+
+Worst slack in ns, before and after the added capacitance. The lockup latches
+stay at 0 in every mode.
+
+Setup, slow corner
+
+============ ================== ================ ================ ==================
+Mode         Register           Reset            Input port       Output port
+============ ================== ================ ================ ==================
+func         +0.065 -> -0.595   +0.341 -> -0.027 +2.978 -> +2.928 +0.499 -> -0.160
+bist         +0.065 -> -0.595   +0.341 -> -0.027 +2.978 -> +2.928 +0.499 -> -0.160
+scan_shift   +16.084 -> +15.850 none             +2.978 -> +2.928 +13.639 -> +11.984
+scan_capture +16.084 -> +15.850 none             +2.978 -> +2.928 +13.639 -> +11.984
+============ ================== ================ ================ ==================
+
+Hold, fast corner
+
+============ ================ ================ ================ ================
+Mode         Register         Reset            Input port       Output port
+============ ================ ================ ================ ================
+func         +0.131 -> +0.085 +0.307 -> +0.324 +1.576 -> +1.360 +2.755 -> +2.886
+bist         +0.131 -> +0.085 +0.307 -> +0.324 +1.576 -> +1.360 +2.755 -> +2.886
+scan_shift   +0.094 -> +0.058 none             +1.173 -> +1.086 +2.555 -> +2.743
+scan_capture +0.094 -> +0.058 none             +1.173 -> +1.086 +2.555 -> +2.743
+============ ================ ================ ================ ================
+
+Hold keeps margin in every mode. The nets of the worst hold paths gain 0.1 to
+2.9 fF, so most of its loss comes from the clock trees, whose wires gain
+capacitance too. Setup in func and bist fails at 48 register
+endpoints, 8 reset endpoints and 2 output lines. The worst is the path from
+``u_core.g_chip[1].u_link_rx.wr_en_q`` to ``u_core.u_strip_cluster.credit_q[1]``,
+which had +0.447 ns. It runs through two long nets, and the launch clock gains
+more delay than the capture clock. A ``report_checks`` session on the same
+files gives:
+
+============================ =========== ===========
+On that path, slow corner    Before      After
+============================ =========== ===========
+load of ``rebuffer23212/Y``  0.227 pF    0.302 pF
+(``sg13g2_inv_2``)           0.505 ns    0.637 ns
+load of ``remap35351/X``     0.219 pF    0.262 pF
+(``sg13g2_and2_2``)          0.649 ns    0.741 ns
+launch clock delay           2.411 ns    2.794 ns
+capture clock delay          2.028 ns    2.242 ns
+data arrival                 9.396 ns    10.661 ns
+slack                        +0.447 ns   -0.595 ns
+============================ =========== ===========
+
+Its nets ``net23212`` (200.2 fF extracted) and ``net34253`` (193.2 fF) gain
+66.8 fF and 38.8 fF, most of it from 5 um fill and TopMetal1 fill above and
+below their Metal3 to Metal5 wires.
+
+Which fill causes it
+--------------------
+
+The same command was run on three subsets of the fill, each through every mode
+and corner, with ``FILL_COUPLING_STAGES=1.0,0.5,0.45``, with
+``FILL_COUPLING_STAGES=1.0`` and with ``FILL_COUPLING_PLACES=beside``, each
+into its own ``FILL_COUPLING_DIR`` and at ``FILL_COUPLING_JOBS=1``.
+
+================================== ========= ============ ============ ==========
+Fill in the estimate               Added pF  Register     Endpoints    Register
+                                             setup, slow  below zero   hold, fast
+================================== ========= ============ ============ ==========
+all                                225.020   -0.595       58           +0.058
+Metal1 to Metal5, no TopMetal1     188.932   -0.411       16           +0.061
+(stages 1.0, 0.5, 0.45)
+1.0 um stage alone                 75.377    -0.145       1            +0.076
+every stage, beside the wires      47.432    +0.023       0            +0.086
+only
+================================== ========= ============ ============ ==========
+
+The lateral coupling of all stages, the close ones included, leaves +0.023 ns
+of setup and +0.086 ns of hold even as a grounded bound, so keeping the 0.5 um
+and 0.45 um stages off the critical nets would not clear the miss. The bound
+fails through the fill above and below long Metal3 to Metal5 wires, where the
+stage's distance does not enter. The 1 um stage alone already fails one
+endpoint, the credit path above, and the TopMetal1 fill over Metal5 adds a
+sixth of the total. A fix would keep fill off the layers above and below the
+wires of the few failing paths, or show with a floating-fill estimate that
+the real coupling is well below this bound.
+
+Check of the script
+-------------------
+
+The script was seen to fail on bad inputs. On the final stage's GDS without
+fill (``make fill-coupling FINAL_GDS=build/final/cic_chip.nofill.gds``) it
+printed the following line and make stopped with status 2::
+
+    FAIL fill coupling: build/final/cic_chip.nofill.gds holds no fill cell cic_chip_FILL
+
+With ``FILL_COUPLING_SPEF_DIR`` set to a missing folder it printed
+``FAIL fill coupling: missing input: build/signoff/none/slow_1p08V_125C.spef``
+and the other two files. With a timing script that writes a report line of
+another format it printed ``FAIL fill coupling:
+build/fill_coupling_badreport/timing/func.slow.before.rpt: line not understood:
+Startpoint: not a line of the report`` and ended with status 1.
+
+How the estimate errs
+---------------------
+
+The estimate errs high in these ways:
+
+- The fill is held at ground. Real fill floats, so it couples in series
+  through its neighbours and adds less.
+- Fill within one gap of a wire's outline counts as a plate at that gap,
+  although the fringe field reaches it over a longer path.
+- The extraction's own capacitance is kept whole, including the field to
+  farther layers and to other nets that the fill now takes.
+- A wire of another net shields a facing pair only when it covers the whole
+  pair, since the layout check drops a pair only then.
+- The rules give lateral coupling only at the least spacing, and the factor
+  of 1.4 is kept at every distance.
+
+It leaves out, and errs low by, the via pads, the cells' own pins and metal
+under Metal2 fill, the SRAM and pad cells' metal, fill two or more layers away,
+fill beyond 2 um beside a wire, and Activ and GatPoly fill. It spreads each
+net's addition by its extracted ground capacitance rather than where the fill
+lies. Floating fill also couples two signal wires to each other, which adds
+crosstalk that no analysis here covers.
+
+What remains
+------------
+
+- The bound gives -0.595 ns of register setup in func and bist at the slow
+  corner, so the fill's effect on timing is not cleared. A floating-fill
+  estimate or an extraction that sees the fill was not run.
+- Fill kept off the layers above and below the nets of the failing paths was
+  not tried.
+- The figures use sign-off's parasitics of this one layout. A new route needs
+  the command run again.
