@@ -183,7 +183,9 @@ Estimated and unchecked
 -----------------------
 
 * The extracted timing does not see the metal fill, which the GDS alone
-  holds. Its coupling to signal wires has not been estimated.
+  holds. With every fill shape held at ground, an upper bound, register
+  setup at the slow corner falls to -0.595 ns (``runs/fill_coupling.rst``).
+  The floating fill adds less, by an amount that has not been measured.
 * The kit's extra DRC rules, the least width and spacing of fill among them,
   were not run on the released GDS. Sign-off runs the main rules with the
   density rules, as a release of over 10,000 cells does. Sign-off notes 976

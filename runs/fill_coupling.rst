@@ -9,7 +9,7 @@ GDS and the routed DEF, writes the sign-off parasitics again with it, and times
 every mode with and without it. The result is an estimate that errs high,
 since the fill is held at ground while the real fill floats.
 
-All figures are of commit 298ca77, on the closure layout with the fill of the
+All figures are of commit 31cda2a, on the closure layout with the fill of the
 current ``scripts/fill.py`` (the final stage's input stamp is the same as on
 commit a8143c4), and sign-off's parasitics of that routed layout.
 

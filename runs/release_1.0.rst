@@ -108,10 +108,13 @@ Known limitations
 
 * LVS of the release layout has not finished (above). It passed on the
   layout of commit 826a9e6, whose GDS had the router's fill.
-* The extracted timing does not see the metal fill, and the fill's coupling
-  to signal wires has not been estimated. The closest fill stages keep 0.45
-  to 0.5 um from signal wires, mostly on Metal2, and the worst register setup
-  slack is +0.065 ns.
+* The extracted timing does not see the metal fill. With every fill shape
+  held at ground, an upper bound, register setup in func and bist at the
+  slow corner falls from +0.065 to -0.595 ns at 48 endpoints, mostly through
+  fill above and below long Metal3 to Metal5 wires; hold stays at +0.058 ns
+  or more (``runs/fill_coupling.rst``). The fill floats and adds less, but
+  how much less has not been measured, so timing with the fill is not
+  cleared.
 * The kit's extra DRC rules, the least fill width and spacing among them,
   were not run. Sign-off leaves them out of a release of over 10,000 cells.
 * The bench's runs take 104 s, against the 40 s that sign-off aims at.
