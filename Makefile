@@ -60,7 +60,7 @@ ci: model reset-xcheck
 define stamp
 	@mkdir -p $(@D)
 	@for file in $(1); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
-	@{ sha256sum $(1); echo '$(SDC_DIR) $(MODES) $(CORE_SIDE) $(THREADS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(SDC_DIR) $(MODES) $(CORE_SIDE) $(THREADS)$(if $(2), $(2))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -126,10 +126,20 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(call run_timing,route,extraction)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl scripts/fill.py $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS))
+	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl flow/fill_nets.tcl scripts/fill.py scripts/fill_coupling.py \
+	  $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS),$(FILL_KEEPOUT_SLACK) $(FILL_KEEPOUT_C_UNIT) $(FILL_KEEPOUT_MODES))
 
-# the seal ring follows the die outline of the routed DEF, and the fill is
-# added to the GDS that the final stage writes without it
+# The seal ring follows the die outline of the routed DEF, and the fill is
+# added to the GDS that the final stage writes without it, in two passes. The
+# first fills without a keep-out. Its capacitance, bounded with the fill at
+# ground as make fill-coupling bounds it, goes into the route stage's
+# parasitics, written with the slow corner's capacitance unit of sign-off's
+# parasitics (1.12 pF); every net whose setup slack in func or bist then falls
+# below FILL_KEEPOUT_SLACK gets a fill keep-out, and the second pass fills
+# around it.
+FILL_KEEPOUT_SLACK = 0.03
+FILL_KEEPOUT_C_UNIT = 1.12 PF
+FILL_KEEPOUT_MODES = func bist
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	@mkdir -p $(FINAL_DIR)
 	@awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f\n", ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
@@ -137,8 +147,20 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) $$(cat $(FINAL_DIR)/die.args) \
 	  -rd output=$(abspath $(FINAL_DIR))/seal.gds > $(FINAL_DIR)/seal.log 2>&1 || { tail -20 $(FINAL_DIR)/seal.log; exit 1; }
 	$(call run_layout,final)
-	python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_GDS) --jobs $(THREADS) \
+	@mkdir -p $(FINAL_DIR)/keepout
+	python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_DIR)/keepout/$(TOP).first_fill.gds --jobs $(THREADS) \
+	  > $(FINAL_DIR)/keepout/first_fill.log 2>&1 || { tail -20 $(FINAL_DIR)/keepout/first_fill.log; exit 1; }
+	python3 scripts/fill_coupling.py --gds $(FINAL_DIR)/keepout/$(TOP).first_fill.gds --def $(BUILD_DIR)/route/$(TOP).def \
+	  --tech-lef $(TECH_LEF) --stack $(KLAYOUT_PATH)/tech/d25/sg13g2_beol.lyd25 \
+	  --itf $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf --spef-in $(BUILD_DIR)/route/$(TOP).spef \
+	  --spef-out $(FINAL_DIR)/keepout/bound.spef --c-unit '$(FILL_KEEPOUT_C_UNIT)' --jobs $(THREADS) --out $(FINAL_DIR)/keepout \
+	  > $(FINAL_DIR)/keepout/bound.log 2>&1 || { tail -20 $(FINAL_DIR)/keepout/bound.log; exit 1; }
+	$(foreach mode,$(FILL_KEEPOUT_MODES),$(call run_fill_nets,$(mode))
+	)python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_GDS) --jobs $(THREADS) \
+	  --def $(BUILD_DIR)/route/$(TOP).def --tech-lef $(TECH_LEF) \
+	  --keepout-nets $(foreach mode,$(FILL_KEEPOUT_MODES),$(FINAL_DIR)/keepout/$(mode).nets) \
 	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
+	@rm -f $(FINAL_DIR)/keepout/$(TOP).first_fill.gds $(FINAL_DIR)/keepout/bound.spef
 	EXPORT_DEF=$(FINAL_DIR)/$(TOP).def EXPORT_DB=$(FINAL_DIR)/$(TOP).odb \
 	  openroad -no_init -exit flow/export.tcl > $(FINAL_DIR)/export.log 2>&1 || { tail -20 $(FINAL_DIR)/export.log; exit 1; }
 
@@ -437,11 +459,12 @@ $(VIEWS_CHECK_DIR)/gds.done: FORCE
 
 # Capacitance that the metal fill adds to each routed net, with the fill held
 # at ground, and setup and hold of every mode with and without it. It reads the
-# final layout and the parasitics that sign-off extracted from it, and is part
-# of neither make signoff nor CI. FILL_COUPLING_STAGES picks fill stages by
-# their distance from drawn metal (1.0, 0.5, 0.45, and 3.5 on the top metals),
-# and FILL_COUPLING_PLACES the fill beside, above or below the wires.
-.PHONY: fill-coupling
+# final layout and the parasitics that sign-off extracted from it.
+# FILL_COUPLING_STAGES picks fill stages by their distance from drawn metal
+# (1.0, 0.5, 0.45, and 3.5 on the top metals), and FILL_COUPLING_PLACES the fill
+# beside, above or below the wires. check-fill-coupling, which make signoff
+# runs, fails when any endpoint's slack falls below zero with all of the fill.
+.PHONY: fill-coupling check-fill-coupling
 FILL_COUPLING_SPEF_DIR ?= $(BUILD_DIR)/signoff/cic/parasitics
 FILL_COUPLING_STAGES ?= 1.0,0.5,0.45,3.5
 FILL_COUPLING_PLACES ?= beside,above,below
@@ -453,7 +476,11 @@ fill-coupling:
 	  --tech-lef $(TECH_LEF) --spef-dir $(FILL_COUPLING_SPEF_DIR) \
 	  --stack $(KLAYOUT_PATH)/tech/d25/sg13g2_beol.lyd25 --itf $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf \
 	  --timing-script flow/fill_coupling_timing.tcl --sdc-dir $(SDC_DIR) --modes $(subst $(space),$(comma),$(MODES)) \
-	  --stages $(FILL_COUPLING_STAGES) --places $(FILL_COUPLING_PLACES) --jobs $(FILL_COUPLING_JOBS) --out $(FILL_COUPLING_DIR)
+	  --stages $(FILL_COUPLING_STAGES) --places $(FILL_COUPLING_PLACES) --jobs $(FILL_COUPLING_JOBS) --out $(FILL_COUPLING_DIR) \
+	  $(FILL_COUPLING_FLAGS)
+
+check-fill-coupling:
+	$(MAKE) fill-coupling FILL_COUPLING_FLAGS=--check FILL_COUPLING_STAGES=1.0,0.5,0.45,3.5 FILL_COUPLING_PLACES=beside,above,below
 
 # Every stage to the GDS, the whole sign-off, and the project's own checks of the
 # routed chip. The checks run even when sign-off fails, so that one run lists
@@ -462,7 +489,7 @@ signoff: $(FINAL_GDS)
 	signoff run signoff/cic.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/cic; status=$$?; \
 	  $(MAKE) netlist-sims; sims=$$?; \
 	  $(MAKE) -k check-routing-layers check-scan-routed check-utilization check-hold-buffers check-clocks check-pad-supply \
-	    check-macro-power POWER_DIR=$(BUILD_DIR)/signoff/cic; checks=$$?; \
+	    check-macro-power check-fill-coupling POWER_DIR=$(BUILD_DIR)/signoff/cic FILL_COUPLING_JOBS=4; checks=$$?; \
 	  test $$status -eq 0 -a $$sims -eq 0 -a $$checks -eq 0
 
 clean:

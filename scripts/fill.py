@@ -75,6 +75,16 @@ STAGE_PATTERNS = [
 ]
 TOP_METAL_PATTERNS = [box_pattern(6, 6, 4), box_pattern(5, 5, 3.5)]
 
+# Fill keep-out around the wires of timing-critical nets: no fill within
+# 2 um of such a wire on its own layer, within 0.75 um of its outline on the
+# layers next above and below it (more than the 0.54 um between two of Metal1
+# to Metal5), and within 0.5 um on the layers two above and two below, which
+# the removed fill between no longer shields. The fill then adds no plate and
+# little fringe to the nets whose setup slack is small.
+KEEPOUT_UM = {0: 2.0, 1: 0.75, 2: 0.5}
+STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+WIRE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
 
 # Metal fill comes in stages. The first keeps 1 um from drawn metal and runs
 # everywhere; the closer ones run only in tiles still under the target, to add
@@ -101,7 +111,9 @@ JOBS = [
      "keep": [(PWELL_BLOCK, 1.5)], "outside_cells": True, "cell_keep": 2.0,
      "stages": [(1.1, DEVICE_PATTERNS)], "target": 1.0},
     metal_job("Metal1", METAL_STAGES[:1], outside_cells=True),
-    metal_job("Metal2", METAL_STAGES),
+    # Metal2's closer stages run up to 40%: the keep-outs take most room from
+    # it in the logic windows, where it is the thinnest layer
+    metal_job("Metal2", METAL_STAGES, target=0.40),
     metal_job("Metal3", METAL_STAGES),
     metal_job("Metal4", METAL_STAGES),
     metal_job("Metal5", METAL_STAGES),
@@ -113,6 +125,8 @@ JOBS = [
 layout = None
 top = None
 kinds = {}
+keepout = None
+keepout_cell = None
 
 
 def um(value):
@@ -227,6 +241,91 @@ def place(free, patterns, grid):
     return placed
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+# wires of the listed nets from the routed DEF, and the keep-out that they
+# give on each metal layer
+def read_keepouts(def_path, tech_lef, net_files):
+    global keepout, keepout_cell
+    names = set()
+    for path in net_files:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    names.add(plain(words[0]))
+    config = db.LEFDEFReaderConfiguration()
+    config.lef_files = [str(tech_lef)]
+    config.read_lef_with_def = False
+    config.produce_net_names = True
+    config.net_property_name = 1
+    config.produce_routing = True
+    config.produce_special_routing = False
+    config.produce_via_geometry = False
+    for option in ("pins", "lef_pins", "cell_outlines", "placement_blockages", "regions", "obstructions",
+                   "blockages", "labels", "lef_labels", "fills"):
+        setattr(config, f"produce_{option}", False)
+    options = db.LoadLayoutOptions()
+    options.lefdef_config = config
+    options.warn_level = 0
+    routed = db.Layout()
+    routed.read(str(def_path), options)
+    routed_top = routed.top_cell()
+    keepout = db.Layout()
+    keepout.dbu = layout.dbu
+    keepout_cell = keepout.create_cell("keepout")
+    found = set()
+    figures = {}
+    for position, name in enumerate(STACK):
+        if name not in WIRE_LAYERS:
+            continue
+        index = routed.find_layer(db.LayerInfo(name))
+        if index is None:
+            continue
+        region = db.Region()
+        shapes = routed_top.begin_shapes_rec(index)
+        shapes.max_depth = 0
+        while not shapes.at_end():
+            net = shapes.shape().property(1)
+            if net is not None and plain(str(net)) in names:
+                found.add(plain(str(net)))
+                region.insert(shapes.shape().polygon.transformed(shapes.trans()))
+            shapes.next()
+        region.merge()
+        if region.is_empty():
+            continue
+        figures[name] = region.area() * layout.dbu ** 2
+        for offset in range(-max(KEEPOUT_UM), max(KEEPOUT_UM) + 1):
+            if 0 <= position + offset < len(STACK):
+                distance = KEEPOUT_UM[abs(offset)]
+                target = keepout.layer(METALS[STACK[position + offset]], 0)
+                keepout_cell.shapes(target).insert(region.sized(um(distance)))
+    declared = set()
+    with open(def_path) as stream:
+        inside = False
+        for line in stream:
+            if line.startswith("NETS ") or line.startswith("SPECIALNETS "):
+                inside = True
+            elif line.startswith("END NETS") or line.startswith("END SPECIALNETS"):
+                inside = False
+            elif inside and line.lstrip().startswith("- "):
+                declared.add(plain(line.split()[1]))
+    missing = names - declared
+    print(f"keep-out: {len(names)} nets listed, {len(found)} with routed wires on Metal1 to Metal5, "
+          f"{len(names - found - missing)} without; wire area by layer (um2): "
+          + ", ".join(f"{name} {area:.0f}" for name, area in figures.items()), flush=True)
+    for name in STACK:
+        index = keepout.find_layer(METALS[name], 0)
+        if index is not None:
+            merged = db.Region(keepout_cell.begin_shapes_rec(index)).merged()
+            keepout_cell.shapes(index).clear()
+            keepout_cell.shapes(index).insert(merged)
+            print(f"keep-out on {name}: {merged.area() * layout.dbu ** 2:.0f} um2", flush=True)
+    return sorted(missing)
+
+
 def fill_job(job):
     start = time.time()
     edges = tile_edges()
@@ -270,6 +369,10 @@ def fill_job(job):
                 shapes = shapes_in([spec], reach_box, skip)
                 if not shapes.is_empty():
                     keep += shapes.sized(um(distance))
+            if keepout is not None and job["name"] in METALS:
+                index = keepout.find_layer(METALS[job["name"]], 0)
+                if index is not None:
+                    keep += db.Region(db.RecursiveShapeIterator(keepout, keepout_cell, index, reach_box))
             open_area = box.area() - db.Region([outline & box for outline in covered if outline.overlaps(box)]).area()
 
             wires = shapes_in(job["drawn"], reach_box, skip)
@@ -351,7 +454,13 @@ def main():
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--def", dest="def_path", help="routed DEF, for the wires of the keep-out nets")
+    parser.add_argument("--tech-lef", help="technology LEF that the DEF's layers come from")
+    parser.add_argument("--keepout-nets", nargs="*", default=[],
+                        help="files whose lines each name a net whose wires get a fill keep-out")
     args = parser.parse_args()
+    if args.keepout_nets and not (args.def_path and args.tech_lef):
+        sys.exit("--keepout-nets needs --def and --tech-lef")
     start = time.time()
 
     layout = db.Layout()
@@ -364,6 +473,10 @@ def main():
             if index is not None and not db.RecursiveShapeIterator(layout, top, index).at_end():
                 sys.exit(f"{args.input} already holds fill on {spec[0]}/{spec[1]}")
     classify()
+    if args.keepout_nets:
+        missing = read_keepouts(args.def_path, args.tech_lef, args.keepout_nets)
+        if missing:
+            sys.exit(f"{len(missing)} keep-out nets are not nets of {args.def_path}, such as {missing[0]}")
     print(f"read {args.input} in {time.time() - start:.0f} s: "
           f"{sum(1 for kind, _ in kinds.values() if kind == 'hard')} hard cell masters", flush=True)
 

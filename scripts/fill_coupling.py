@@ -6,6 +6,7 @@ import collections
 import concurrent.futures
 import hashlib
 import math
+import multiprocessing
 import os
 import pathlib
 import re
@@ -177,73 +178,89 @@ def fill_stage(edges, layer, edge):
     return None
 
 
-def added_capacitance(wires, fill, edges, levels, permittivity, selected, places):
-    epsilon = EPSILON_0 * permittivity
+# read once in the parent; the forked workers of added_capacitance share it
+shared = {}
+
+
+def layer_capacitance(layer):
+    wires, fill, edges, levels, epsilon, selected, places = (
+        shared[key] for key in ("wires", "fill", "edges", "levels", "epsilon", "selected", "places"))
+    added = collections.defaultdict(float)
+    start = time.time()
+
+    def add(net, stage, kind, value):
+        added[(net, layer, stage, kind)] += value
+
+    region = wires[layer]
+    thickness = levels[layer][1]
+
+    # Fill beside the wires, on the same layer. Wires of other nets are
+    # part of the second input so that they shield the fill behind them,
+    # and the pairs that end on a wire are dropped.
+    same_layer = db.Region()
+    for stage in selected:
+        if (layer, stage) in fill:
+            same_layer += fill[(layer, stage)]
+    pairs = 0
+    if "beside" in places and not same_layer.is_empty():
+        checked = region.separation_check(
+            same_layer + region, int(LATERAL_REACH_UM * 1000), False, db.Metrics.Projection, None, None, None,
+            True, db.Region.NoOppositeFilter, db.Region.NoRectFilter, False,
+            db.Region.DifferentPropertiesConstraint)
+        for pair in checked.each():
+            stage = fill_stage(edges, layer, pair.second)
+            if stage is None:
+                continue
+            distance = pair.distance() / 1000
+            length = pair.first.length() / 1000
+            add(pair.properties()[1], stage, "beside", SIDEWALL_FRINGE * epsilon * thickness / distance * length)
+            pairs += 1
+
+    # Fill above and below. Each wire sees the fill within one gap of its
+    # outline as a plate at that gap, which also takes in the fringe.
+    overlaps = 0
+    position = STACK.index(layer)
+    for neighbour in (STACK[position - 1] if position > 0 else None, STACK[position + 1]):
+        if neighbour is None:
+            continue
+        lower, upper = sorted([layer, neighbour], key=STACK.index)
+        place = "above" if neighbour == upper else "below"
+        if place not in places:
+            continue
+        gap = gap_um(levels, lower, upper)
+        grown = region.sized(int(round(gap * 1000)))
+        for stage in selected:
+            if (neighbour, stage) not in fill:
+                continue
+            common = grown.and_(fill[(neighbour, stage)], db.Region.NoPropertyConstraint)
+            for polygon in common.each():
+                add(polygon.properties()[1], stage, place, epsilon * polygon.area() / 1e6 / gap)
+                overlaps += 1
+    message = (f"{layer}: {region.count()} wire polygons, {pairs} pairs with fill beside, "
+               f"{overlaps} overlaps with fill above or below, {time.time() - start:.0f} s")
+    return dict(added), message
+
+
+# each wire layer in a worker of its own
+def added_capacitance(wires, fill, edges, levels, permittivity, selected, places, jobs):
+    shared.update(wires=wires, fill=fill, edges=edges, levels=levels, epsilon=EPSILON_0 * permittivity,
+                  selected=selected, places=places)
     added = collections.defaultdict(float)
     by_layer_stage = collections.defaultdict(float)
     by_kind = collections.defaultdict(float)
-
-    def add(net, layer, stage, kind, value):
-        added[(net, layer, stage, kind)] += value
-        by_layer_stage[(layer, stage)] += value
-        by_kind[kind] += value
-
-    for layer in WIRE_LAYERS:
-        start = time.time()
-        region = wires[layer]
-        thickness = levels[layer][1]
-
-        # Fill beside the wires, on the same layer. Wires of other nets are
-        # part of the second input so that they shield the fill behind them,
-        # and the pairs that end on a wire are dropped.
-        same_layer = db.Region()
-        for stage in selected:
-            if (layer, stage) in fill:
-                same_layer += fill[(layer, stage)]
-        pairs = 0
-        if "beside" in places and not same_layer.is_empty():
-            checked = region.separation_check(
-                same_layer + region, int(LATERAL_REACH_UM * 1000), False, db.Metrics.Projection, None, None, None,
-                True, db.Region.NoOppositeFilter, db.Region.NoRectFilter, False,
-                db.Region.DifferentPropertiesConstraint)
-            for pair in checked.each():
-                stage = fill_stage(edges, layer, pair.second)
-                if stage is None:
-                    continue
-                distance = pair.distance() / 1000
-                length = pair.first.length() / 1000
-                add(pair.properties()[1], layer, stage, "beside",
-                    SIDEWALL_FRINGE * epsilon * thickness / distance * length)
-                pairs += 1
-
-        # Fill above and below. Each wire sees the fill within one gap of its
-        # outline as a plate at that gap, which also takes in the fringe.
-        overlaps = 0
-        position = STACK.index(layer)
-        for neighbour in (STACK[position - 1] if position > 0 else None, STACK[position + 1]):
-            if neighbour is None:
-                continue
-            lower, upper = sorted([layer, neighbour], key=STACK.index)
-            place = "above" if neighbour == upper else "below"
-            if place not in places:
-                continue
-            gap = gap_um(levels, lower, upper)
-            grown = region.sized(int(round(gap * 1000)))
-            for stage in selected:
-                if (neighbour, stage) not in fill:
-                    continue
-                common = grown.and_(fill[(neighbour, stage)], db.Region.NoPropertyConstraint)
-                for polygon in common.each():
-                    add(polygon.properties()[1], layer, stage, place, epsilon * polygon.area() / 1e6 / gap)
-                    overlaps += 1
-        print(f"{layer}: {region.count()} wire polygons, {pairs} pairs with fill beside, "
-              f"{overlaps} overlaps with fill above or below, {time.time() - start:.0f} s", flush=True)
+    with multiprocessing.get_context("fork").Pool(max(1, jobs)) as pool:
+        for part, message in pool.imap(layer_capacitance, WIRE_LAYERS):
+            print(message, flush=True)
+            for (net, layer, stage, kind), value in part.items():
+                added[(net, layer, stage, kind)] += value
+                by_layer_stage[(layer, stage)] += value
+                by_kind[kind] += value
     return added, by_layer_stage, by_kind
 
 
 # copies of the extracted parasitics with the fill's capacitance added, in the
 # file's own unit, so that each corner scales it as it scales the rest
-def write_spef(source, target, extra):
+def write_spef(source, target, extra, c_unit=None):
     names = {}
     found = set()
     totals = {}
@@ -252,6 +269,8 @@ def write_spef(source, target, extra):
         for line in lines:
             if line.startswith("*D_NET"):
                 break
+            if c_unit and line.startswith("*C_UNIT"):
+                line = f"*C_UNIT {c_unit}\n"
             output.write(line)
             fields = line.split()
             if len(fields) == 2 and fields[0].startswith("*") and fields[0][1:].isdigit():
@@ -358,12 +377,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", type=pathlib.Path, required=True)
     parser.add_argument("--def", dest="def_path", type=pathlib.Path, required=True)
-    parser.add_argument("--netlist", type=pathlib.Path, required=True)
+    parser.add_argument("--netlist", type=pathlib.Path)
     parser.add_argument("--tech-lef", type=pathlib.Path, required=True)
-    parser.add_argument("--spef-dir", type=pathlib.Path, required=True)
+    parser.add_argument("--spef-dir", type=pathlib.Path)
+    parser.add_argument("--spef-in", type=pathlib.Path,
+                        help="one parasitics file: write it again with the fill's capacitance to --spef-out, and time nothing")
+    parser.add_argument("--spef-out", type=pathlib.Path)
+    parser.add_argument("--c-unit", help="capacitance unit to write into --spef-out, such as '1.12 PF'")
     parser.add_argument("--stack", type=pathlib.Path, required=True, help="the kit's KLayout 2.5D stack")
     parser.add_argument("--itf", type=pathlib.Path, required=True, help="the kit's ITF stack")
-    parser.add_argument("--timing-script", type=pathlib.Path, required=True)
+    parser.add_argument("--timing-script", type=pathlib.Path)
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--modes", default="func,bist,scan_shift,scan_capture")
     parser.add_argument("--stages", default=",".join(STAGES))
@@ -371,6 +394,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--check", action="store_true",
+                        help="fail when any endpoint's slack is below zero with the fill's capacitance")
     arguments = parser.parse_args()
 
     selected = arguments.stages.split(",")
@@ -380,16 +405,27 @@ def main():
     places = arguments.places.split(",")
     if not places or set(places) - set(PLACES):
         fail(f"places must be among {', '.join(PLACES)}, not {arguments.places}")
-    spefs = {corner: arguments.spef_dir / f"{corner}.spef" for corner in SPEF_CORNERS}
-    inputs = [arguments.gds, arguments.def_path, arguments.netlist, arguments.tech_lef, arguments.stack,
-              arguments.itf, arguments.timing_script] + list(spefs.values())
-    missing = [str(path) for path in inputs if not path.is_file()]
+    only_capacitance = arguments.spef_in is not None
+    if only_capacitance:
+        if arguments.spef_out is None:
+            fail("--spef-in needs --spef-out")
+        spefs = {}
+        inputs = [arguments.gds, arguments.def_path, arguments.tech_lef, arguments.stack, arguments.itf,
+                  arguments.spef_in]
+    else:
+        if arguments.spef_dir is None or arguments.timing_script is None or arguments.netlist is None:
+            fail("timing the fill's effect needs --spef-dir, --timing-script and --netlist")
+        spefs = {corner: arguments.spef_dir / f"{corner}.spef" for corner in SPEF_CORNERS}
+        inputs = [arguments.gds, arguments.def_path, arguments.netlist, arguments.tech_lef, arguments.stack,
+                  arguments.itf, arguments.timing_script] + list(spefs.values())
+    missing = [str(path) for path in inputs if path is None or not path.is_file()]
     if missing:
         fail(f"missing input: {', '.join(missing)}")
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "spef").mkdir(exist_ok=True)
     (arguments.out / "timing").mkdir(exist_ok=True)
-    for path in [arguments.gds, arguments.def_path, arguments.netlist] + list(spefs.values()):
+    for path in [arguments.gds, arguments.def_path] + ([arguments.spef_in] if only_capacitance else
+                                                        [arguments.netlist] + list(spefs.values())):
         print(f"input {path} sha256 {sha256(path)}", flush=True)
 
     # geometry
@@ -404,7 +440,7 @@ def main():
     for layer in FILL_LAYERS:
         shapes = ", ".join(f"{counts[(layer, stage)]} at {stage} um" for stage in STAGES if counts[(layer, stage)])
         print(f"fill on {layer}: {shapes or 'none'}", flush=True)
-    added, by_layer_stage, by_kind = added_capacitance(wires, fill, edges, levels, permittivity, selected, places)
+    added, by_layer_stage, by_kind = added_capacitance(wires, fill, edges, levels, permittivity, selected, places, arguments.jobs)
 
     per_net = collections.defaultdict(float)
     for (net, _, _, _), value in added.items():
@@ -416,6 +452,12 @@ def main():
 
     # parasitics with the fill, in pF
     extra = {net: value / 1000 for net, value in per_net.items()}
+    if only_capacitance:
+        extracted = write_spef(arguments.spef_in, arguments.spef_out, extra, arguments.c_unit)
+        total = sum(per_net.values())
+        print(f"added {total / 1000:.3f} pF on {len(per_net)} of {len(nets)} nets, against "
+              f"{sum(extracted.values()):.3f} pF extracted; wrote {arguments.spef_out}", flush=True)
+        return 0
     for corner, source in spefs.items():
         start = time.time()
         extracted = write_spef(source, arguments.out / "spef" / f"{corner}.spef", extra)
@@ -502,6 +544,13 @@ def main():
     summary = "\n".join(lines) + "\n"
     print("\n" + summary, end="")
     (arguments.out / "summary.txt").write_text(summary)
+    if arguments.check:
+        misses = sorted(f"{mode} {corner} {kind} {name}: {count}"
+                        for (mode, corner, which), result in results.items() if which == "after"
+                        for (kind, name), count in result[3].items() if count)
+        if misses:
+            fail("endpoints below zero with the fill's capacitance: " + "; ".join(misses))
+        print("PASS fill coupling: no endpoint of any mode below zero at either corner with the fill's capacitance")
     return 0
 
 
