@@ -9,9 +9,13 @@ GDS and the routed DEF, writes the sign-off parasitics again with it, and times
 every mode with and without it. The result is an estimate that errs high,
 since the fill is held at ground while the real fill floats.
 
-All figures are of commit 31cda2a, on the closure layout with the fill of the
-current ``scripts/fill.py`` (the final stage's input stamp is the same as on
-commit a8143c4), and sign-off's parasitics of that routed layout.
+The figures from "Method" to "Check of the script" are of commit 31cda2a, on
+the closure layout with the fill of ``scripts/fill.py`` as it was then (the
+final stage's input stamp is the same as on commit a8143c4, the release 1.0
+fill), and sign-off's parasitics of that routed layout. The section "Fill kept
+off the critical nets" gives the fill of commit 611fcae, which keeps the fill
+away from the nets that this bound took below zero, on the same routed layout
+and parasitics.
 
 Method
 ------
@@ -242,13 +246,120 @@ net's addition by its extracted ground capacitance rather than where the fill
 lies. Floating fill also couples two signal wires to each other, which adds
 crosstalk that no analysis here covers.
 
+Fill kept off the critical nets
+-------------------------------
+
+Commit 611fcae fills in two passes (``flow/README.rst``, Fill). The first
+pass fills as before. ``scripts/fill_coupling.py --spef-in`` adds that fill's
+bound to the route stage's own parasitics, written with sign-off's slow-corner
+capacitance unit of 1.12 pF, and ``flow/fill_nets.tcl`` lists every net with a
+pin on a func or bist path under 0.03 ns at the slow corner. The second pass
+keeps the fill 2 um from those nets' wires on their own layer, 0.75 um from
+their outline on the layers next above and below, and 0.5 um two layers away.
+
+The list takes the slack of each net's worst pin, not the nets of each
+endpoint's worst path. A trial that removed the bound only from the nets of
+each endpoint's worst path under 1.25 ns (4,156 nets, sign-off's parasitics,
+func at the slow corner, estimated without refilling) still left register
+setup at -0.178 ns, through other paths to the same endpoints.
+
+On the route stage's parasitics the first fill's bound gives a worst setup of
+-0.579 ns in func and bist (sign-off's parasitics give -0.597 ns), and 1,567
+nets under 0.03 ns, the same nets in both modes. 1,564 of them have wires on
+Metal2 to Metal5; the other three are ports, whose nets are special nets.
+
+============ ================= ================ ===================
+Layer        Listed nets' wire Keep-out (um2)   Fill shapes,
+             area (um2)                         release 1.0 -> now
+============ ================= ================ ===================
+Metal1                         73,959           28,918 -> 28,847
+Metal2       4,108             189,355          181,805 -> 184,613
+Metal3       7,201             282,806          117,283 -> 113,738
+Metal4       9,788             330,295          116,768 -> 113,709
+Metal5       13,093            336,152          130,349 -> 127,782
+TopMetal1                      159,226          37,352 -> 34,887
+TopMetal2                      76,999           37,353 -> 36,062
+============ ================= ================ ===================
+
+Three settings were tried on the same layout, each through the fill and
+``make fill-coupling`` with sign-off's parasitics:
+
+===================================== =========== ========== ============ ==========
+Setting                               Nets kept   Least      Register     Register
+                                      off         Metal2     setup, slow  hold, fast
+                                                  window
+===================================== =========== ========== ============ ==========
+below 0.1 ns on sign-off's            2,689       23.87%     +0.057       +0.085
+parasitics; 1 um above and below and
+two layers away
+below 0.05 ns; 1 um above and below,  1,873       25.23%     +0.013       +0.087
+0.5 um two layers away
+below 0.03 ns; 0.75 um above and      1,567       25.66%     +0.017       +0.086
+below, 0.5 um two layers away
+(commit 611fcae)
+===================================== =========== ========== ============ ==========
+
+The first broke the kit's 25% Metal2 window at (1200, 400) um and the fill
+script stopped. That window is standard-cell logic, with 8.3% of drawn
+Metal2 and about 14% of fill in the first pass. The second and third let
+Metal2's closer stages run up to 40% instead of 33%; the second also ran at
+33% and gave 25.13%. A flat KLayout sum of drawn and fill Metal2 in that
+window, the SRAMs' shapes included, gave 25.220% for the second setting,
+where the script's log gave 25.23%.
+
+With the fill of commit 611fcae the bound adds 206.437 pF to 87,637 nets
+(17.47% of the extracted 1,181.646 pF), against 225.020 pF before:
+
+Setup, slow corner
+
+============ ================= ================ ================ =================
+Mode         Register          Reset            Input port       Output port
+============ ================= ================ ================ =================
+func         +0.065 -> +0.017  +0.341 -> +0.412 +2.978 -> +2.943 +0.499 -> +0.397
+bist         +0.065 -> +0.017  +0.341 -> +0.412 +2.978 -> +2.943 +0.499 -> +0.397
+scan_shift   +16.084 -> +15.800 none            +2.978 -> +2.943 +13.639 -> +13.206
+scan_capture +16.084 -> +15.800 none            +2.978 -> +2.943 +13.639 -> +13.206
+============ ================= ================ ================ =================
+
+Hold, fast corner
+
+============ ================ ================ ================ ================
+Mode         Register         Reset            Input port       Output port
+============ ================ ================ ================ ================
+func         +0.131 -> +0.110 +0.307 -> +0.309 +1.576 -> +1.506 +2.755 -> +2.872
+bist         +0.131 -> +0.108 +0.307 -> +0.309 +1.576 -> +1.506 +2.755 -> +2.872
+scan_shift   +0.094 -> +0.086 none             +1.173 -> +1.165 +2.555 -> +2.684
+scan_capture +0.094 -> +0.086 none             +1.173 -> +1.165 +2.555 -> +2.684
+============ ================ ================ ================ ================
+
+No endpoint of any mode is below zero at either corner. The lockup latches
+stay at 0. The worst register setup path now runs through ``_003057_`` and
+``net5317`` (45.2 + 9.9 fF and 30.3 + 5.1 fF), nets that the list left out:
+the route stage's parasitics gave them +0.079 ns with the first fill, sign-off's
++0.050 ns, and the second pass's fill near the keep-outs took the bound to
++0.017 ns.
+
+``make check-fill-coupling`` runs the same estimate and fails when any endpoint
+is below zero. On the release 1.0 fill (``FINAL_GDS`` set to that GDS, sign-off's
+parasitics of the same layout, ``FILL_COUPLING_JOBS=4``) it printed the
+following line and make stopped with status 2::
+
+    FAIL fill coupling: endpoints below zero with the fill's capacitance: bist
+    slow setup output_port: 2; bist slow setup register: 48; bist slow setup
+    reset: 8; func slow setup output_port: 2; func slow setup register: 48;
+    func slow setup reset: 8
+
 What remains
 ------------
 
-- The bound gives -0.595 ns of register setup in func and bist at the slow
-  corner, so the fill's effect on timing is not cleared. A floating-fill
-  estimate or an extraction that sees the fill was not run.
-- Fill kept off the layers above and below the nets of the failing paths was
-  not tried.
+- With the keep-out the grounded bound leaves +0.017 ns of register setup,
+  so no path fails with the fill held at ground. That is a bound of the
+  estimate's own model: a floating-fill estimate or an extraction that sees
+  the fill was not run, and the estimate leaves out fill two or more layers
+  away, which the keep-out clears only within 0.5 um of the listed nets.
+- The list comes from the route stage's own extraction, which read 0.018 ns
+  more optimistic than sign-off's at the worst path here, and 0.029 ns on the
+  nets of the new worst path; the 0.03 ns limit covers that on this layout
+  only as far as the check shows.
 - The figures use sign-off's parasitics of this one layout. A new route needs
-  the command run again.
+  the command run again; ``make signoff`` does so.
