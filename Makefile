@@ -127,7 +127,7 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl flow/fill_nets.tcl scripts/fill.py scripts/fill_coupling.py \
-	  $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS),$(FILL_KEEPOUT_SLACK) $(FILL_KEEPOUT_C_UNIT) $(FILL_KEEPOUT_MODES))
+	  $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS),$(FILL_KEEPOUT_SLACK) $(FILL_KEEPOUT_C_UNIT))
 
 # The seal ring follows the die outline of the routed DEF, and the fill is
 # added to the GDS that the final stage writes without it, in two passes. The
@@ -139,7 +139,6 @@ $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
 # around it.
 FILL_KEEPOUT_SLACK = 0.03
 FILL_KEEPOUT_C_UNIT = 1.12 PF
-FILL_KEEPOUT_MODES = func bist
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	@mkdir -p $(FINAL_DIR)
 	@awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f\n", ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
@@ -155,10 +154,11 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	  --itf $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf --spef-in $(BUILD_DIR)/route/$(TOP).spef \
 	  --spef-out $(FINAL_DIR)/keepout/bound.spef --c-unit '$(FILL_KEEPOUT_C_UNIT)' --jobs $(THREADS) --out $(FINAL_DIR)/keepout \
 	  > $(FINAL_DIR)/keepout/bound.log 2>&1 || { tail -20 $(FINAL_DIR)/keepout/bound.log; exit 1; }
-	$(foreach mode,$(FILL_KEEPOUT_MODES),$(call run_fill_nets,$(mode))
-	)python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_GDS) --jobs $(THREADS) \
+	$(call run_fill_nets,func)
+	$(call run_fill_nets,bist)
+	python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_GDS) --jobs $(THREADS) \
 	  --def $(BUILD_DIR)/route/$(TOP).def --tech-lef $(TECH_LEF) \
-	  --keepout-nets $(foreach mode,$(FILL_KEEPOUT_MODES),$(FINAL_DIR)/keepout/$(mode).nets) \
+	  --keepout-nets $(FINAL_DIR)/keepout/func.nets $(FINAL_DIR)/keepout/bist.nets \
 	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
 	@rm -f $(FINAL_DIR)/keepout/$(TOP).first_fill.gds $(FINAL_DIR)/keepout/bound.spef
 	EXPORT_DEF=$(FINAL_DIR)/$(TOP).def EXPORT_DB=$(FINAL_DIR)/$(TOP).odb \
