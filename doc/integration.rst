@@ -183,9 +183,12 @@ Estimated and unchecked
 -----------------------
 
 * The extracted timing does not see the metal fill, which the GDS alone
-  holds. With every fill shape held at ground, an upper bound, register
-  setup at the slow corner falls to -0.595 ns (``runs/fill_coupling.rst``).
-  The floating fill adds less, by an amount that has not been measured.
+  holds. The fill keeps off the wires of the nets whose paths would
+  otherwise fail with the fill, and with every fill shape held at ground, an
+  upper bound of the project's own estimate, register setup at the slow
+  corner keeps +0.017 ns and hold +0.086 ns (``make check-fill-coupling``,
+  ``runs/fill_coupling.rst``). The estimate leaves out fill two or more layers
+  away from a wire, and no extraction that sees the fill has been run.
 * The kit's extra DRC rules, the least width and spacing of fill among them,
   were not run on the released GDS. Sign-off runs the main rules with the
   density rules, as a release of over 10,000 cells does. Sign-off notes 976
