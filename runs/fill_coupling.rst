@@ -13,9 +13,9 @@ The figures from "Method" to "Check of the script" are of commit 31cda2a, on
 the closure layout with the fill of ``scripts/fill.py`` as it was then (the
 final stage's input stamp is the same as on commit a8143c4, the release 1.0
 fill), and sign-off's parasitics of that routed layout. The section "Fill kept
-off the critical nets" gives the fill of commit 611fcae, which keeps the fill
-away from the nets that this bound took below zero, on the same routed layout
-and parasitics.
+off the critical nets" gives the fill of commits 611fcae and a8f0f3c, which
+keeps the fill away from the nets that this bound took below zero, on the
+same routed layout and parasitics.
 
 Method
 ------
@@ -249,8 +249,9 @@ crosstalk that no analysis here covers.
 Fill kept off the critical nets
 -------------------------------
 
-Commit 611fcae fills in two passes (``flow/README.rst``, Fill). The first
-pass fills as before. ``scripts/fill_coupling.py --spef-in`` adds that fill's
+Commit 611fcae (its make recipe mended in a8f0f3c) fills in two passes
+(``flow/README.rst``, Fill). The first pass fills as release 1.0 did, with
+Metal2's closer stages up to 40%. ``scripts/fill_coupling.py --spef-in`` adds that fill's
 bound to the route stage's own parasitics, written with sign-off's slow-corner
 capacitance unit of 1.12 pF, and ``flow/fill_nets.tcl`` lists every net with a
 pin on a func or bist path under 0.03 ns at the slow corner. The second pass
@@ -263,26 +264,33 @@ each endpoint's worst path under 1.25 ns (4,156 nets, sign-off's parasitics,
 func at the slow corner, estimated without refilling) still left register
 setup at -0.178 ns, through other paths to the same endpoints.
 
-On the route stage's parasitics the first fill's bound gives a worst setup of
--0.579 ns in func and bist (sign-off's parasitics give -0.597 ns), and 1,567
-nets under 0.03 ns, the same nets in both modes. 1,564 of them have wires on
-Metal2 to Metal5; the other three are ports, whose nets are special nets.
+The figures of this section are of the fill that the final stage of commit
+a8f0f3c wrote in the release 1.1 build (``runs/release_1.1.rst``; GDS
+sha256 ee81fec9...), unless a line names a trial. On the route stage's
+parasitics the first fill's bound gives a worst setup of -0.579 ns in func and
+bist (sign-off's parasitics give -0.597 ns on the release 1.0 fill), and
+1,580 nets under 0.03 ns, the same nets in both modes. 1,577 of them have
+wires on Metal2 to Metal5; the other three are ports, whose nets are special
+nets.
 
 ============ ================= ================ ===================
 Layer        Listed nets' wire Keep-out (um2)   Fill shapes,
              area (um2)                         release 1.0 -> now
 ============ ================= ================ ===================
-Metal1                         73,959           28,918 -> 28,847
-Metal2       4,108             189,355          181,805 -> 184,613
-Metal3       7,201             282,806          117,283 -> 113,738
-Metal4       9,788             330,295          116,768 -> 113,709
-Metal5       13,093            336,152          130,349 -> 127,782
-TopMetal1                      159,226          37,352 -> 34,887
-TopMetal2                      76,999           37,353 -> 36,062
+Metal1                         74,440           28,918 -> 28,847
+Metal2       4,140             190,054          181,805 -> 184,588
+Metal3       7,251             283,392          117,283 -> 113,733
+Metal4       9,794             330,738          116,768 -> 113,692
+Metal5       13,107            336,409          130,349 -> 127,770
+TopMetal1                      159,362          37,352 -> 34,887
+TopMetal2                      77,082           37,353 -> 36,062
 ============ ================= ================ ===================
 
-Three settings were tried on the same layout, each through the fill and
-``make fill-coupling`` with sign-off's parasitics:
+Three settings were tried on the same layout before the commit, each
+through the fill and ``make fill-coupling`` with sign-off's parasitics. Their
+lists came from the release 1.0 fill as the first pass, so the third, which
+the commit keeps, listed 1,567 nets where the committed first pass, with
+Metal2's closer stages at 40%, lists 1,580:
 
 ===================================== =========== ========== ============ ==========
 Setting                               Nets kept   Least      Register     Register
@@ -296,7 +304,8 @@ below 0.05 ns; 1 um above and below,  1,873       25.23%     +0.013       +0.087
 0.5 um two layers away
 below 0.03 ns; 0.75 um above and      1,567       25.66%     +0.017       +0.086
 below, 0.5 um two layers away
-(commit 611fcae)
+(kept)
+release 1.1 fill (commit a8f0f3c)     1,580       25.65%     +0.017       +0.086
 ===================================== =========== ========== ============ ==========
 
 The first broke the kit's 25% Metal2 window at (1200, 400) um and the fill
@@ -307,8 +316,12 @@ Metal2's closer stages run up to 40% instead of 33%; the second also ran at
 window, the SRAMs' shapes included, gave 25.220% for the second setting,
 where the script's log gave 25.23%.
 
-With the fill of commit 611fcae the bound adds 206.437 pF to 87,637 nets
-(17.47% of the extracted 1,181.646 pF), against 225.020 pF before:
+With the release 1.1 fill the bound adds 206.405 pF to 87,615 nets (17.47%
+of the extracted 1,181.646 pF), against 225.020 pF before. ``make
+check-fill-coupling`` on the release build (sign-off's parasitics of the same
+routed layout, ``FILL_COUPLING_JOBS=2``) printed ``PASS fill coupling: no
+endpoint of any mode below zero at either corner with the fill's
+capacitance``:
 
 Setup, slow corner
 
