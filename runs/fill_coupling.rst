@@ -325,14 +325,14 @@ capacitance``:
 
 Setup, slow corner
 
-============ ================= ================ ================ =================
-Mode         Register          Reset            Input port       Output port
-============ ================= ================ ================ =================
-func         +0.065 -> +0.017  +0.341 -> +0.412 +2.978 -> +2.943 +0.499 -> +0.397
-bist         +0.065 -> +0.017  +0.341 -> +0.412 +2.978 -> +2.943 +0.499 -> +0.397
-scan_shift   +16.084 -> +15.800 none            +2.978 -> +2.943 +13.639 -> +13.206
-scan_capture +16.084 -> +15.800 none            +2.978 -> +2.943 +13.639 -> +13.206
-============ ================= ================ ================ =================
+============ ================== ================ ================ =================
+Mode         Register           Reset            Input port       Output port
+============ ================== ================ ================ =================
+func         +0.065 -> +0.017   +0.341 -> +0.412 +2.978 -> +2.943 +0.499 -> +0.397
+bist         +0.065 -> +0.017   +0.341 -> +0.412 +2.978 -> +2.943 +0.499 -> +0.397
+scan_shift   +16.084 -> +15.800 none             +2.978 -> +2.943 +13.639 -> +13.206
+scan_capture +16.084 -> +15.800 none             +2.978 -> +2.943 +13.639 -> +13.206
+============ ================== ================ ================ =================
 
 Hold, fast corner
 

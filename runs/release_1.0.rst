@@ -79,6 +79,11 @@ now gives the tools three times the time (commit dd0d55b). LVS was not run
 again on the release layout before this release was recorded, and the design
 is not signed off.
 
+Later, ``signoff run signoff/cic.toml -j 4 --only lvs`` on the same release
+build, with the configuration of commit dd0d55b, passed 22 of 22 items in
+7,400 s. That run is no sign-off (``SIGNOFF PARTIAL``), and release 1.0
+stays not signed off; release 1.1 (``runs/release_1.1.rst``) follows it.
+
 Views
 -----
 
