@@ -5,10 +5,10 @@ Bensheim-CIC is a flat die of 2,755.62 um square in IHP SG13G2 with 80 pads.
 The module's link chip supplies the 120 MHz clock, the reset and the
 trigger. The chip clocks the eight front ends through ``fe_clk_o``, receives
 their frames on ``link_i`` and sends the event data to the link chip on eight
-DDR lines with ``dclk_o``. Release 1.1 is commit a8f0f3c, and its sign-off
-status and figures are given in the README and the release note
-(``runs/release_1.1.rst``). It has the routed layout of release 1.0 (commit
-5e7f0b5) with another metal fill.
+DDR lines with ``dclk_o``. Release 1.2 is commit 03eb1bd, signed off, and
+its figures are given in the README and the release note
+(``runs/release_1.2.rst``). It has the routed layout of release 1.0 (commit
+5e7f0b5) with the metal fill of release 1.1 (commit a8f0f3c).
 
 Pads and package
 ----------------
