@@ -68,6 +68,6 @@ reason = "the scan flops and their chains are put in after the floorplan and the
 
 # The kit's extra rules run on one core for over three hours on this die, and a
 # release of over 10,000 cells leaves them out too. The fill rules among them
-# (least fill width and space) are run on the final GDS by the kit's deck alone.
+# (least fill width and space) have not been run on the final GDS.
 [decks]
 extra_rules = false
