@@ -6,7 +6,9 @@ the slow corner, and area is the core side with the utilization after
 placement. Overflow and DRC are counted once the flow routes.
 
 ``signoff.csv`` holds the figures of the closure layout (commit a8143c4), as
-``signoff run signoff/cic.toml --record`` wrote them.
+``signoff run signoff/cic.toml --record`` wrote them. The release 1.2 run
+(commit 03eb1bd) measured the same value in each of its 19 rows, so the file
+stands for release 1.2 too.
 
 The records ``bench_weaknesses``, ``bist_faults``, ``netlist_results``,
 ``views`` and ``fill_klayout`` were made while their changes were developed

@@ -69,7 +69,8 @@ DRC             3 of 3, 591 rules of the kit's deck with the density rules, 0
                 left out of a release of over 10,000 cells
 LVS             22 of 22: 240,468 instances, 97,495 nets and 60 ports compared, 0
                 opens, 0 shorts, 0 port faults
-record, goals   record 21 of 21 against ``runs/signoff.csv``, goals 3 of 3 (event
+record, goals   record 21 of 21 against ``runs/signoff.csv``, whose 19 figures the
+                run measured again to the last digit kept; goals 3 of 3 (event
                 cycles 960, die area 7,593,441.6 um2 at the frozen outline)
 =============== ===================================================================
 
