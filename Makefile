@@ -25,7 +25,7 @@ FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 MODE_SDCS = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES = $(sort $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.sdc))
-LAYOUT_SCRIPTS = flow/util.tcl flow/forwarded_ports.sdc flow/config.mk flow/pad_list.tsv tools/tools.mk
+LAYOUT_SCRIPTS = flow/util.tcl flow/forwarded_ports.sdc flow/ideal_clocks.sdc flow/config.mk flow/pad_list.tsv tools/tools.mk
 
 include tools/tools.mk
 include tools/gds.mk
@@ -66,7 +66,7 @@ endef
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) rtl/files.f $(SDC_FILES) flow/config.mk $(SYNTH_TOOL_FILES))
+	$(call stamp,$(RTL_FILES) rtl/files.f $(SDC_FILES) flow/config.mk $(IDEAL_CLOCKS_SDC) $(SYNTH_TOOL_FILES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(run_synthesis)

@@ -22,11 +22,6 @@ set_output_delay 0.0 -min -clock tck -clock_fall [get_ports tdo_o]
 set_max_delay 100.0 -ignore_clock_latency -from [get_ports trst_ni]
 set_false_path -hold -from [get_ports trst_ni]
 
-# rst_ni is asynchronous and reaches only the reset synchronizers and its boundary-scan cell,
-# so its paths are bounded to one core clock period
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ni]
-set_false_path -hold -from [get_ports rst_ni]
-
 # boundary scan
 # the register samples its pads at capture-dr whatever their own clocks do,
 # so each path from a pad is bounded to one tck period

@@ -127,3 +127,6 @@ export MACRO_CLOCK_LEAD = 0.6
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
 export CLOCK_TAP_TOLERANCE = 0.1
+# largest difference between the latency that flow/ideal_clocks.sdc assumes
+# before the tree and the capture latency that the tree gives
+export IDEAL_LATENCY_TOLERANCE = 0.1

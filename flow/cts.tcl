@@ -188,6 +188,13 @@ foreach register [all_registers -edge_triggered -rise_clock core_clk] {
 }
 set reference [capture_latency $sample]
 puts $report [format "core clock capture latency %.3f ns" $reference]
+# synthesis and placement timed the release of rst_ni against this latency
+set assumed [ideal_latency]
+puts $report [format "latency assumed before the tree %.3f ns" $assumed]
+if {abs($reference - $assumed) > $::env(IDEAL_LATENCY_TOLERANCE)} {
+  close $report
+  error [format "the tree gives a capture latency of %.3f ns, and flow/ideal_clocks.sdc assumes %.3f ns" $reference $assumed]
+}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_inv_*"] -filter "direction == input"] {
   set cell [get_cells -of_objects $pin]
   set clock_names [lmap clock [get_property $pin clocks] {get_full_name $clock}]

@@ -10,6 +10,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 check_constraints func $out/func.setup.rpt
+read_ideal_latency
 release_port_paths
 
 # global placement

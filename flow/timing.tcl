@@ -15,6 +15,7 @@ check_constraints $mode $out/$mode.setup.rpt
 
 # clocks are ideal until the tree is built
 if {$stage in {place stitch}} {
+  read_ideal_latency
   release_port_paths
 } else {
   set_propagated_clock [all_clocks]

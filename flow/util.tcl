@@ -52,10 +52,33 @@ proc read_constraints {mode args} {
 # Before the tree every clock reaches its registers with no insertion delay,
 # while port budgets count from the clock pins, so port paths read short by
 # that delay. Until the tree is built, repair and reports take register paths
-# only, and the port paths are repaired from the tree on.
+# only, and the port paths are repaired from the tree on. The release of rst_ni
+# stays timed, against the latency that flow/ideal_clocks.sdc sets on the clocks.
 proc release_port_paths {} {
-  set_false_path -from [all_inputs -no_clocks]
+  set released {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "rst_ni"} {
+      lappend released $port
+    }
+  }
+  set_false_path -from $released
   set_false_path -to [all_outputs]
+}
+
+# the clock latency that the tree is expected to give, for the stages with ideal clocks
+proc read_ideal_latency {} {
+  read_sdc flow/ideal_clocks.sdc
+}
+
+# the figure of that latency, read from the file without applying it
+proc ideal_latency {} {
+  set channel [open flow/ideal_clocks.sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set ideal_latency ([0-9.]+)$} $text -> value]} {
+    error "flow/ideal_clocks.sdc sets no ideal_latency"
+  }
+  return $value
 }
 
 # An endpoint or port counts as constrained where a path is timed to or from

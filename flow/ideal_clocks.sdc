@@ -1,0 +1,11 @@
+# Synthesis and placement time the clocks as ideal. A port budget counts from
+# the clk_i edge at the pin, and the registers see that edge after the clock
+# tree. Its latency, as the clock tree stage measures it (the core clock's
+# capture latency in build/cts/clock_taps.rpt), is set here on every clock
+# that comes from clk_i, so that these stages time the release of rst_ni as it
+# will be after the tree. Only synthesis and placement read this file; from the
+# tree on, clocks are propagated and it is not read. The clock tree stage fails
+# if its measurement differs from this figure by more than
+# IDEAL_LATENCY_TOLERANCE (flow/config.mk).
+set ideal_latency 1.967
+set_clock_latency $ideal_latency [get_clocks -quiet {core_clk link_clk fe_clk dout_clk}]
