@@ -22,7 +22,9 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
+}
 
 synthesize -stages $out/stages
 write_netlist $out/$::env(TOP).v

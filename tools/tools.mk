@@ -1,11 +1,13 @@
 SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
+# synthesis reads the functional mode and the clock latency that the tree is expected to give
+IDEAL_CLOCKS_SDC = flow/ideal_clocks.sdc
 comma = ,
 space = $(empty) $(empty)
 
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(SYNTH_DIR)/synth.log"
-	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SDC_DIR)/func.sdc \
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC="$(SDC_DIR)/func.sdc $(IDEAL_CLOCKS_SDC)" \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[02]" $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/cell_count.rpt
