@@ -122,11 +122,10 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                   $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_.*
 export KLAYOUT_PATH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+# extraction rules of the fill-aware extraction, those that sign-off reads
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export SEAL_RING_SCRIPT = $(KLAYOUT_PATH)/tech/scripts/sealring.py
 export MACRO_CLOCK_LEAD = 0.6
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
 export CLOCK_TAP_TOLERANCE = 0.1
-# largest difference between the latency that flow/ideal_clocks.sdc assumes
-# before the tree and the capture latency that the tree gives
-export IDEAL_LATENCY_TOLERANCE = 0.1

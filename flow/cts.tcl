@@ -191,7 +191,7 @@ puts $report [format "core clock capture latency %.3f ns" $reference]
 # synthesis and placement timed the release of rst_ni against this latency
 set assumed [ideal_latency]
 puts $report [format "latency assumed before the tree %.3f ns" $assumed]
-if {abs($reference - $assumed) > $::env(IDEAL_LATENCY_TOLERANCE)} {
+if {$reference < $assumed} {
   close $report
   error [format "the tree gives a capture latency of %.3f ns, and flow/ideal_clocks.sdc assumes %.3f ns" $reference $assumed]
 }

@@ -4,8 +4,9 @@
 # capture latency in build/cts/clock_taps.rpt), is set here on every clock
 # that comes from clk_i, so that these stages time the release of rst_ni as it
 # will be after the tree. Only synthesis and placement read this file; from the
-# tree on, clocks are propagated and it is not read. The clock tree stage fails
-# if its measurement differs from this figure by more than
-# IDEAL_LATENCY_TOLERANCE (flow/config.mk).
-set ideal_latency 1.967
+# tree on, clocks are propagated and it is not read. Neither stage repairs hold,
+# so a latency above the tree's would only loosen the setup of the release: the
+# clock tree stage fails if it measures less than this figure, which lies below
+# the 1.93 to 2.35 ns that it has measured on this floorplan.
+set ideal_latency 1.9
 set_clock_latency $ideal_latency [get_clocks -quiet {core_clk link_clk fe_clk dout_clk}]

@@ -14,7 +14,13 @@ read_ideal_latency
 release_port_paths
 
 # global placement
+# The placer weights nets by their slack before any buffering, when the pad net
+# of rst_ni still runs unbuffered across the core and would take the weight
+# from the core's own paths, so the release is timed from the repair on.
+set reset_pad [get_pins u_pad_rst_ni/p2c]
+set_false_path -through $reset_pad
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+unset_path_exceptions -through $reset_pad
 
 # repair and legal placement
 # The repair may hand the loads of one tie cell to a neighbouring tie, and did so with two
