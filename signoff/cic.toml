@@ -57,6 +57,12 @@ sdc = ["constraints/scan_capture.sdc"]
 name = "*"
 load_ff = 5000.0
 
+# release of the chip reset, 2 ns after the clk_i edge before R0 at the earliest and 2 ns before R0 at the latest
+[[timing.port]]
+name = ["rst_ni"]
+modes = ["func", "bist"]
+input_ns = [2.0, 6.333]
+
 [[timing.macro_pin]]
 name = ["u_pad_*_o/pad", "g_dout*u_pad/pad"]
 reason = "the output pads drive the 5 pF board load, above their Liberty limit and inside their delay tables"
@@ -66,8 +72,7 @@ hold = { scan_en_i = 0, test_mode_i = 0 }
 stage = "layout"
 reason = "the scan flops and their chains are put in after the floorplan and the first global placement"
 
-# The kit's extra rules run on one core for over three hours on this die, and a
-# release of over 10,000 cells leaves them out too. The fill rules among them
-# (least fill width and space) have not been run on the final GDS.
+# the kit's extra rules in every whole run; a release run of over 10,000 cells
+# leaves them out, and its record gives the extra-rules run on the same GDS
 [decks]
-extra_rules = false
+extra_rules = true
