@@ -36,6 +36,8 @@ include tools/bist_sim.mk
 include tools/scan_capture.mk
 include tools/sdf.mk
 include tools/bench_sim.mk
+include tools/release_window.mk
+include tools/fill_extract.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff check-scan-routed synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims bench-sim equivalence early reset-xcheck picture clean FORCE
@@ -229,6 +231,8 @@ netlist-sims:
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST) BIST_SIM_PLUSARGS=+faults BIST_SIM_MACRO_MODELS=tb/sram_models.sv \
 	  BIST_SIM_DIR=$(BUILD_DIR)/bist_sim_faults
+	$(MAKE) release-window RELEASE_WINDOW_CORNER=slow
+	$(MAKE) release-window RELEASE_WINDOW_CORNER=fast
 
 # one run of the testbench on the RTL in the simulator
 BENCH_SIM_TEST = bist_faults
@@ -457,13 +461,13 @@ $(VIEWS_CHECK_DIR)/gds.done: FORCE
 	@timeout $(VIEWS_CHECK_WALL) python3 scripts/check_views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --def $(VIEWS_LAYOUT).def \
 	  --top $(TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' --cells sealring_top $(TOP)_FILL --report $(VIEWS_CHECK_DIR)/gds.rpt
 
-# Capacitance that the metal fill adds to each routed net, with the fill held
-# at ground, and setup and hold of every mode with and without it. It reads the
-# final layout and the parasitics that sign-off extracted from it.
-# FILL_COUPLING_STAGES picks fill stages by their distance from drawn metal
-# (1.0, 0.5, 0.45, and 3.5 on the top metals), and FILL_COUPLING_PLACES the fill
-# beside, above or below the wires. check-fill-coupling, which make signoff
-# runs, fails when any endpoint's slack falls below zero with all of the fill.
+# Geometric estimate of the capacitance that the metal fill adds to each routed
+# net, with the fill held at ground, and setup and hold of every mode with and
+# without it. It reads the final layout and the parasitics that sign-off
+# extracted from it, and counts fill beside a wire and on the adjacent layers
+# only. FILL_COUPLING_STAGES picks fill stages by their distance from drawn
+# metal (1.0, 0.5, 0.45, and 3.5 on the top metals), and FILL_COUPLING_PLACES
+# the fill beside, above or below the wires.
 .PHONY: fill-coupling check-fill-coupling
 FILL_COUPLING_SPEF_DIR ?= $(BUILD_DIR)/signoff/cic/parasitics
 FILL_COUPLING_STAGES ?= 1.0,0.5,0.45,3.5
@@ -479,8 +483,29 @@ fill-coupling:
 	  --stages $(FILL_COUPLING_STAGES) --places $(FILL_COUPLING_PLACES) --jobs $(FILL_COUPLING_JOBS) --out $(FILL_COUPLING_DIR) \
 	  $(FILL_COUPLING_FLAGS)
 
-check-fill-coupling:
-	$(MAKE) fill-coupling FILL_COUPLING_FLAGS=--check FILL_COUPLING_STAGES=1.0,0.5,0.45,3.5 FILL_COUPLING_PLACES=beside,above,below
+# The final DEF extracted again with the GDS's metal fill as grounded wires,
+# and once without it, and every mode timed at slow and fast with the first.
+# check-fill-coupling, which make signoff runs, fails when any endpoint's slack
+# falls below zero with the fill.
+FILL_EXTRACT_DIR = $(BUILD_DIR)/fill_extract
+
+$(FILL_EXTRACT_DIR)/fill_boxes.txt: $(FINAL_GDS) scripts/fill_boxes.py
+	@mkdir -p $(@D)
+	python3 scripts/fill_boxes.py --gds $(FINAL_GDS) --top $(TOP) --out $@
+
+$(FILL_EXTRACT_DIR)/filled.spef: $(FILL_EXTRACT_DIR)/fill_boxes.txt $(FINAL_DIR)/$(TOP).def flow/fill_extract.tcl $(FILL_EXTRACT_TOOL_FILES)
+	$(call run_fill_extract,$(FILL_EXTRACT_DIR)/fill_boxes.txt,$@)
+
+$(FILL_EXTRACT_DIR)/plain.spef: $(FINAL_DIR)/$(TOP).def flow/fill_extract.tcl $(FILL_EXTRACT_TOOL_FILES)
+	$(call run_fill_extract,,$@)
+
+check-fill-coupling: $(FILL_EXTRACT_DIR)/filled.spef $(FILL_EXTRACT_DIR)/plain.spef
+	python3 scripts/fill_coupling.py --gds $(FINAL_GDS) --def $(FINAL_DIR)/$(TOP).def --netlist $(FINAL_NETLIST) \
+	  --tech-lef $(TECH_LEF) --spef-dir $(FILL_COUPLING_SPEF_DIR) \
+	  --stack $(KLAYOUT_PATH)/tech/d25/sg13g2_beol.lyd25 --itf $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf \
+	  --timing-script flow/fill_coupling_timing.tcl --sdc-dir $(SDC_DIR) --modes $(subst $(space),$(comma),$(MODES)) \
+	  --extracted $(FILL_EXTRACT_DIR)/filled.spef --extracted-plain $(FILL_EXTRACT_DIR)/plain.spef \
+	  --jobs $(FILL_COUPLING_JOBS) --out $(FILL_EXTRACT_DIR)/timing --check
 
 # Every stage to the GDS, the whole sign-off, and the project's own checks of the
 # routed chip. The checks run even when sign-off fails, so that one run lists

@@ -316,6 +316,155 @@ def write_spef(source, target, extra, c_unit=None):
     return totals
 
 
+# the nominal parasitics again under another capacitance unit, as sign-off scales its corners
+def scale_spef(source, target, c_unit):
+    with open(source) as stream, open(target, "w") as output:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                if line.split()[1:] != ["1", "PF"]:
+                    fail(f"{source}: capacitance unit {line.strip()}, not 1 PF")
+                line = f"*C_UNIT {c_unit} PF\n"
+                output.write(line)
+                break
+            output.write(line)
+        else:
+            fail(f"{source}: no *C_UNIT")
+        for line in stream:
+            output.write(line)
+
+
+def spef_totals(path):
+    names = {}
+    totals = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                totals[fields[1]] = float(fields[2])
+            elif line.startswith("*") and line[1:2].isdigit():
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = plain(fields[1])
+    return {names.get(key, plain(key)): value for key, value in totals.items()}
+
+
+def time_runs(arguments, runs):
+    reports = {run[:3]: arguments.out / "timing" / f"{run[0]}.{run[1]}.{run[2]}.rpt" for run in runs}
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        futures = [pool.submit(run_timing, arguments, mode, corner, spef, reports[(mode, corner, which)])
+                   for mode, corner, which, spef in runs]
+        errors = [future.result() for future in futures]
+    errors = [error for error in errors if error]
+    if errors:
+        fail("; ".join(errors))
+    return {key: read_report(path) for key, path in reports.items()}
+
+
+def slack_lines(results, modes):
+    lines = []
+    for kind, check in (("setup", "slow"), ("hold", "fast")):
+        rows = []
+        for mode in modes:
+            before = results[(mode, check, "before")][0]
+            after = results[(mode, check, "after")][0]
+            row = [mode, check]
+            for name in CLASSES:
+                if (kind, name) in before and (kind, name) in after:
+                    row.append(f"{before[(kind, name)]:+.3f} -> {after[(kind, name)]:+.3f}")
+                else:
+                    row.append("none")
+            rows.append(row)
+        lines += ["", f"{kind} slack in ns, before -> after", table(["mode", "corner"] + CLASSES, rows)]
+    rows = []
+    for mode in modes:
+        for kind, check in (("setup", "slow"), ("hold", "fast")):
+            counts = [results[(mode, check, which)][3] for which in ("before", "after")]
+            if any(counts[1].values()) or any(counts[0].values()):
+                rows.append([mode, kind] + [f"{counts[0][(kind, name)]} -> {counts[1][(kind, name)]}" for name in CLASSES])
+    if rows:
+        lines += ["", "endpoints with negative slack, before -> after", table(["mode", "check"] + CLASSES, rows)]
+    else:
+        lines += ["", "no endpoint has negative slack, with or without the fill"]
+    return lines
+
+
+def check_results(results):
+    misses = sorted(f"{mode} {corner} {kind} {name}: {count}"
+                    for (mode, corner, which), result in results.items() if which == "after"
+                    for (kind, name), count in result[3].items() if count)
+    if misses:
+        fail("endpoints below zero with the fill: " + "; ".join(misses))
+
+
+# sign-off's parasitics before, the extraction that saw the fill after
+def time_extracted(arguments):
+    if arguments.spef_dir is None or arguments.timing_script is None or arguments.netlist is None:
+        fail("timing the extraction with the fill needs --spef-dir, --timing-script and --netlist")
+    spefs = {corner: arguments.spef_dir / f"{corner}.spef" for corner in SPEF_CORNERS}
+    inputs = [arguments.extracted, arguments.netlist, arguments.timing_script] + list(spefs.values())
+    if arguments.extracted_plain is not None:
+        inputs.append(arguments.extracted_plain)
+    missing = [str(path) for path in inputs if not path.is_file()]
+    if missing:
+        fail(f"missing input: {', '.join(missing)}")
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "spef").mkdir(exist_ok=True)
+    (arguments.out / "timing").mkdir(exist_ok=True)
+    for path in inputs[:2] + inputs[3:]:
+        print(f"input {path} sha256 {sha256(path)}", flush=True)
+    with open(arguments.netlist) as stream:
+        match = re.search(r"^module\s+(\S+)", stream.read(), re.MULTILINE)
+    if match is None:
+        fail(f"{arguments.netlist}: no module")
+    arguments.top = match.group(1)
+
+    units = {"slow_1p08V_125C": "1.12", "typ_1p20V_25C": "1", "fast_1p32V_m40C": "0.88"}
+    for corner, unit in units.items():
+        scale_spef(arguments.extracted, arguments.out / "spef" / f"{corner}.spef", unit)
+
+    # capacitance totals at the nominal corner
+    signoff = spef_totals(spefs["typ_1p20V_25C"])
+    filled = spef_totals(arguments.extracted)
+    lines = ["sign-off's parasitics before, the extraction with the fill grounded after; capacitance at the nominal "
+             "corner, times 1.12 at slow and 0.88 at fast"]
+    lines.append(f"sign-off's extraction {sum(signoff.values()):.3f} pF on {len(signoff)} nets, "
+                 f"the extraction with the fill {sum(filled.values()):.3f} pF on {len(filled)} nets")
+    largest = []
+    if arguments.extracted_plain is not None:
+        plain_totals = spef_totals(arguments.extracted_plain)
+        common = set(plain_totals) & set(filled)
+        added = sum(filled[net] - plain_totals[net] for net in common)
+        base = sum(plain_totals[net] for net in common)
+        lines.append(f"the same extraction without the fill {sum(plain_totals.values()):.3f} pF; the fill adds "
+                     f"{added:.3f} pF on the {len(common)} nets of both ({100 * added / base:.2f}%)")
+        largest = sorted(((filled[net] - plain_totals[net], net) for net in common), reverse=True)[:10]
+        lines += ["", "nets with the most added capacitance",
+                  table(["net", "without fill fF", "with fill fF"],
+                        [[net, f"{1000 * plain_totals[net]:.2f}", f"{1000 * filled[net]:.2f}"] for _, net in largest])]
+
+    # timing before and after
+    modes = arguments.modes.split(",")
+    runs = []
+    for mode in modes:
+        for corner in CORNERS:
+            runs.append((mode, corner, "before", spefs[CORNERS[corner]]))
+            runs.append((mode, corner, "after", arguments.out / "spef" / f"{CORNERS[corner]}.spef"))
+    results = time_runs(arguments, runs)
+    for mode in modes:
+        for corner in CORNERS:
+            unannotated = results[(mode, corner, "after")][2]
+            if unannotated:
+                fail(f"{mode} {corner}: {unannotated} drivers unannotated in the extraction with the fill")
+    lines += slack_lines(results, modes)
+    summary = "\n".join(lines) + "\n"
+    print("\n" + summary, end="")
+    (arguments.out / "summary.txt").write_text(summary)
+    if arguments.check:
+        check_results(results)
+        print("PASS fill coupling: no endpoint of any mode below zero at either corner in the extraction with the fill")
+    return 0
+
+
 # timing of one mode at one corner
 def run_timing(arguments, mode, corner, spef, report):
     environment = dict(os.environ, MODE=mode, CORNER=corner, SPEF=str(spef), REPORT=str(report),
@@ -396,6 +545,10 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--check", action="store_true",
                         help="fail when any endpoint's slack is below zero with the fill's capacitance")
+    parser.add_argument("--extracted", type=pathlib.Path,
+                        help="nominal parasitics of an extraction that saw the fill: time these in place of the estimate")
+    parser.add_argument("--extracted-plain", type=pathlib.Path,
+                        help="nominal parasitics of the same extraction without the fill, for the comparison of totals")
     arguments = parser.parse_args()
 
     selected = arguments.stages.split(",")
@@ -405,6 +558,8 @@ def main():
     places = arguments.places.split(",")
     if not places or set(places) - set(PLACES):
         fail(f"places must be among {', '.join(PLACES)}, not {arguments.places}")
+    if arguments.extracted is not None:
+        return time_extracted(arguments)
     only_capacitance = arguments.spef_in is not None
     if only_capacitance:
         if arguments.spef_out is None:
