@@ -49,12 +49,15 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `fill_coupling`_, keep-out    timing, fill bound +0.017               0.086                   2,029.86 um, 56.03%   72,853
 `release_1.1`_                sign-off, release  0.000     0.000      0.094    0        0     2,029.86 um, 56.03%   72,818
 `release_1.2`_                sign-off, release  0.000     0.000      0.094    0        0     2,029.86 um, 56.03%   72,818
+`release_window`_             routed netlist,
+                              release window
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
 .. _release_1.0: release_1.0.rst
 .. _release_1.1: release_1.1.rst
 .. _release_1.2: release_1.2.rst
+.. _release_window: release_window.rst
 .. _constraint_check: constraint_check.rst
 .. _equivalence_pad_models: equivalence_pad_models.rst
 .. _place_first_full: place_first_full.rst
