@@ -219,20 +219,24 @@ BIST_SIM_NETLIST = $(FINAL_NETLIST)
 bist-sim: $(BIST_SIM_NETLIST)
 	$(call run_bist_sim,$(BIST_SIM_NETLIST))
 
-# Scan shift, scan capture and BIST on the routed netlist, BIST also with faults in two macros.
-# Routing does not restitch, so the stitch report still gives its chains.
+# Scan shift, scan capture and BIST on the routed netlist, BIST also with faults in two macros,
+# and the release window of rst_ni at both corners. Routing does not restitch, so the stitch
+# report still gives its chains. Every run goes ahead after a failure, and the target fails at the end.
 netlist-sims:
-	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=slow
-	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=fast
-	$(MAKE) scan-capture
-	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=slow
-	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=fast
-	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST)
+	@failed=""; \
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=slow || failed="$$failed scan-shift-slow"; \
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) SCAN_SHIFT_CORNER=fast || failed="$$failed scan-shift-fast"; \
+	$(MAKE) scan-capture || failed="$$failed scan-capture"; \
+	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=slow || failed="$$failed scan-capture-slow"; \
+	$(MAKE) scan-capture SCAN_CAPTURE_CORNER=fast || failed="$$failed scan-capture-fast"; \
+	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST) || failed="$$failed bist-sim"; \
 	$(MAKE) bist-sim BIST_SIM_NETLIST=$(FINAL_NETLIST) BIST_SIM_PLUSARGS=+faults BIST_SIM_MACRO_MODELS=tb/sram_models.sv \
-	  BIST_SIM_DIR=$(BUILD_DIR)/bist_sim_faults
-	$(MAKE) release-window RELEASE_WINDOW_CORNER=slow
-	$(MAKE) release-window RELEASE_WINDOW_CORNER=fast
+	  BIST_SIM_DIR=$(BUILD_DIR)/bist_sim_faults || failed="$$failed bist-sim-faults"; \
+	$(MAKE) release-window RELEASE_WINDOW_CORNER=slow || failed="$$failed release-window-slow"; \
+	$(MAKE) release-window RELEASE_WINDOW_CORNER=fast || failed="$$failed release-window-fast"; \
+	if test -n "$$failed"; then echo "netlist simulations failed:$$failed"; exit 1; fi; \
+	echo "netlist simulations passed"
 
 # one run of the testbench on the RTL in the simulator
 BENCH_SIM_TEST = bist_faults
