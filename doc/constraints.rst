@@ -136,6 +136,7 @@ its output pin.
 =========================== ============= ================= ========= ========
 Ports                       Modes         Clock and edge    Min, max  Chip has
 =========================== ============= ================= ========= ========
+``rst_ni`` release          func, bist    core_clk rise     2, 6.333  2
 ``link_i``                  func, bist    fe_clk rise       2, 13     12
 ``trig_i``                  func, bist    core_clk rise     2, 13     12
                                           at a link edge
@@ -156,17 +157,7 @@ Ports                       Modes         Clock and edge    Min, max  Chip has
 =========================== ============= ================= ========= ========
 
 The last column is the time left to the chip, in ns, from the launching edge
-at its pin to the capturing edge. The release of ``rst_ni`` comes 2 ns after
-the ``clk_i`` edge before R0 at the earliest and 2 ns before R0 at the
-latest, as the interface chapter requires under "Clocks and link timing".
-It reaches only the reset synchronizers, the release sample of the clock and
-reset unit and its boundary-scan cell, so its paths are bounded to one core
-period by a maximum delay that ignores clock latency, with hold cut. An input
-budget of 2 to 6.333 ns against core_clk was tried and dropped: synthesis,
-whose clocks are ideal, read the pad path as a miss and gave a netlist that
-placed at -9.6 ns and overflowed global routing, where the bound placed at
--0.8 ns and routed clean without repair at placement. Its assertion is
-asynchronous, and no register depends on its timing. The link inputs change 2 to 13 ns after the
+at its pin to the capturing edge. The link inputs change 2 to 13 ns after the
 ``fe_clk_o`` edge and are sampled at the next link edge, 25 ns later. The
 output lines change at each edge of the link clock and each ``dclk_o`` edge
 comes one core period after a change, so 8.333 - 5 = 3.333 ns are left for
@@ -185,6 +176,49 @@ strobed 16 ns before the next falling edge.
 have no output delay in func and bist, because they are the references of
 the link and output budgets (see Forwarded clock latency).
 ``scan_en_i`` and ``test_mode_i`` are held in every mode.
+
+Release of the chip reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release of ``rst_ni`` sets the phase of the link clock, of ``fe_clk_o``
+and of the trigger multicycle. The interface has it reach the pin 2 ns after
+the ``clk_i`` edge before R0 at the earliest and 2 ns before R0 at the
+latest ("Clocks and link timing"), and the release sample of the clock and
+reset unit must take it at R0. In func and bist that window is the input
+budget of ``rst_ni`` against core_clk, 2 ns minimum and 6.333 ns maximum,
+with setup and hold timed at every corner. The same budget gives the reset
+synchronizers their recovery check at R0 and their removal check at R0-1.
+The budget counts from the ``clk_i`` edge at the pin
+(``-network_latency_included``), so no clock network latency is added at its
+launch while the registers capture after the tree. The assertion may come at
+any time, and the divider aligns only on a rising sample. In the scan modes
+``rst_ni`` has the tester budget of the other test inputs, and test mode
+holds the synchronizers' resets inactive.
+
+Each stage sees the window as follows.
+
+================ ============== ==================================================
+Stage            Clocks         Release of ``rst_ni``
+================ ============== ==================================================
+synthesis        ideal          the budget, with 1.9 ns of latency set on every
+                                clock from ``clk_i`` (``flow/ideal_clocks.sdc``);
+                                hold is not timed
+global placement ideal          left out of the placer's slack weights, because
+                                its pad net is not yet buffered
+placement repair ideal          the budget with the same latency, setup repaired
+clock tree on    propagated     the budget against the built tree, setup and hold
+                                repaired at both corners
+sign-off         propagated     the budget at the slow, typical and fast corners
+                                in func and bist
+================ ============== ==================================================
+
+The latency figure is the least that the clock tree stage is allowed to
+measure: it lies below the 1.93 to 2.35 ns that the stage has measured on this
+floorplan, and the stage fails if its own figure is lower, so synthesis and
+placement never see a looser setup budget for the release than the tree
+gives. Neither stage repairs hold, so the lower figure loosens nothing there.
+Without the latency these stages would read the release as one tree latency
+too late.
 
 Exceptions
 ----------
@@ -219,9 +253,6 @@ from spi_clk to tck, hold cut                  with the data held
 max delay 100 ns from            all           asynchronous, resets only the
 ``trst_ni``, hold cut                          TAP and the boundary-scan
                                                register
-max delay of one core period     all           asynchronous, reaches only the
-from ``rst_ni``, hold cut                      reset synchronizers, the release
-                                               sample and its boundary-scan cell
 max delay 100 ns from the        all           capture-DR samples the pads
 sampled pads to tck, hold cut                  whatever their own clocks do
 max delay 100 ns from tck to the all           under EXTEST other devices
@@ -337,5 +368,5 @@ against a built tree need a placed and routed layout and were not run.
 
 On the routed chip before the SPI reset change, the sign-off command's sdc,
 constrained and exceptions checks pass in all four modes with the present
-files (``runs/signoff_logic.rst``), with the input budget on ``rst_ni``
-that has since been replaced by the bound above.
+files (``runs/signoff_logic.rst``), with an input budget on ``rst_ni`` that
+was later replaced by a one-period bound and is now the release window above.
