@@ -38,6 +38,7 @@ include tools/sdf.mk
 include tools/bench_sim.mk
 include tools/release_window.mk
 include tools/fill_extract.mk
+include tools/route_hold.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff check-scan-routed synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims bench-sim equivalence early reset-xcheck picture clean FORCE
@@ -121,10 +122,11 @@ $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha
 	$(call run_timing,cts,placement)
 
 $(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/route.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS))
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/route_hold.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS) $(ROUTE_HOLD_TOOL_FILES))
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(call run_layout,route)
+	$(call run_route_hold)
 	$(call run_timing,route,extraction)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
