@@ -241,6 +241,42 @@ def place(free, patterns, grid):
     return placed
 
 
+# The kit's least space between two fill shapes of one layer (MnFil.b,
+# TMnFil.b). Shapes of different patterns, of the passes of one pattern and
+# of neighbouring tiles can come closer than their pattern's own space, so each
+# layer's fill is thinned to it, the shapes placed first kept.
+FILL_SPACE_UM = {"TopMetal1": 3.0, "TopMetal2": 3.0}
+METAL_FILL_SPACE_UM = 0.42
+
+
+def thin(boxes, limit):
+    bucket = 8 * limit + 1
+    kept = []
+    buckets = {}
+    dropped = 0
+    for box in boxes:
+        near = set()
+        for bx in range((box.left - limit) // bucket, (box.right + limit) // bucket + 1):
+            for by in range((box.bottom - limit) // bucket, (box.top + limit) // bucket + 1):
+                near.update(buckets.get((bx, by), ()))
+        clash = False
+        for index in near:
+            other = kept[index]
+            dx = max(0, other.left - box.right, box.left - other.right)
+            dy = max(0, other.bottom - box.top, box.bottom - other.top)
+            if dx * dx + dy * dy < limit * limit:
+                clash = True
+                break
+        if clash:
+            dropped += 1
+            continue
+        kept.append(box)
+        for bx in range(box.left // bucket, box.right // bucket + 1):
+            for by in range(box.bottom // bucket, box.top // bucket + 1):
+                buckets.setdefault((bx, by), []).append(len(kept) - 1)
+    return kept, dropped
+
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -358,6 +394,7 @@ def fill_job(job):
     fill = {key: [] for key in job["fill"]}
     drawn = {}
     by_stage = [0] * len(job["stages"])
+    thinned = 0
     for i in range(len(edges) - 1):
         for j in range(len(edges) - 1):
             box = db.Box(edges[i], edges[j], edges[i + 1], edges[j + 1])
@@ -395,7 +432,13 @@ def fill_job(job):
                     by_stage[stage] += sum(b.area() for b in boxes) * grid * grid
             for key, boxes in placed.items():
                 fill[key] += [(b.left * grid, b.bottom * grid, b.right * grid, b.top * grid) for b in boxes]
+    if job["name"] in METALS and fill.get(None):
+        limit = um(FILL_SPACE_UM.get(job["name"], METAL_FILL_SPACE_UM))
+        kept, thinned = thin([db.Box(*corners) for corners in fill[None]], limit)
+        fill[None] = [(b.left, b.bottom, b.right, b.top) for b in kept]
     fill = {key: sorted(boxes) for key, boxes in fill.items()}
+    if thinned:
+        print(f"{job['name']}: {thinned} fill shapes left out for the least fill space", flush=True)
     return "fill", job["name"], (fill, drawn, by_stage), time.time() - start
 
 
