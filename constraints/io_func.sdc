@@ -7,10 +7,9 @@ set_input_delay 2.0 -min -clock fe_clk [get_ports link_i[*]]
 # must take it at R0, the clk_i rising edge that coincides with a machine clock edge, and the reset
 # synchronizers must see it between their recovery check at R0 and their removal check at R0-1. The
 # interface has the release reach the pin no earlier than 2 ns after the clk_i edge before R0 and no later
-# than 2 ns before R0, which is this budget against core_clk. It counts from the clk_i edge at the pin,
-# so no clock network latency is added to its launch, while the registers capture after the tree.
-set_input_delay [expr {$core_period - 2.0}] -max -clock core_clk -network_latency_included [get_ports rst_ni]
-set_input_delay 2.0 -min -clock core_clk -network_latency_included [get_ports rst_ni]
+# than 2 ns before R0, which is this budget against core_clk, counted from the clk_i edge at the pin.
+set_input_delay [expr {$core_period - 2.0}] -max -clock core_clk [get_ports rst_ni]
+set_input_delay 2.0 -min -clock core_clk [get_ports rst_ni]
 
 # trigger input, from the machine clock that comes with clk_i
 # The machine clock's edges are every third clk_i edge from the release of rst_ni, and the link clock rises

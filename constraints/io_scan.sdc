@@ -1,8 +1,7 @@
 # tester
 set tester_inputs [get_ports {rst_ni trig_i link_i[*] spi_sclk_i spi_cs_ni spi_mosi_i}]
-# the budgets count from the clk_i edge at the pin, so no clock network latency is added to their launch
-set_input_delay 16.0 -max -clock core_clk -network_latency_included $tester_inputs
-set_input_delay 2.0 -min -clock core_clk -network_latency_included $tester_inputs
+set_input_delay 16.0 -max -clock core_clk $tester_inputs
+set_input_delay 2.0 -min -clock core_clk $tester_inputs
 
 set tester_outputs [get_ports {fe_clk_o dout_o[*] dclk_o}]
 set_output_delay 16.0 -max -clock core_clk $tester_outputs

@@ -188,9 +188,8 @@ reset unit must take it at R0. In func and bist that window is the input
 budget of ``rst_ni`` against core_clk, 2 ns minimum and 6.333 ns maximum,
 with setup and hold timed at every corner. The same budget gives the reset
 synchronizers their recovery check at R0 and their removal check at R0-1.
-The budget counts from the ``clk_i`` edge at the pin
-(``-network_latency_included``), so no clock network latency is added at its
-launch while the registers capture after the tree. The assertion may come at
+The budget counts from the ``clk_i`` edge at the pin, and the registers
+capture after the tree. The assertion may come at
 any time, and the divider aligns only on a rising sample. In the scan modes
 ``rst_ni`` has the tester budget of the other test inputs, and test mode
 holds the synchronizers' resets inactive.
@@ -201,8 +200,9 @@ Each stage sees the window as follows.
 Stage            Clocks         Release of ``rst_ni``
 ================ ============== ==================================================
 synthesis        ideal          the budget, with 1.9 ns of latency set on every
-                                clock from ``clk_i`` (``flow/ideal_clocks.sdc``);
-                                hold is not timed
+                                clock from ``clk_i`` and none added at the
+                                budget's launch (``flow/ideal_clocks.sdc``); hold
+                                is not timed
 global placement ideal          left out of the placer's slack weights, because
                                 its pad net is not yet buffered
 placement repair ideal          the budget with the same latency, setup repaired
