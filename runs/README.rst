@@ -51,6 +51,8 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `release_1.2`_                sign-off, release  0.000     0.000      0.094    0        0     2,029.86 um, 56.03%   72,818
 `release_window`_             routed netlist,
                               release window
+`fill_extraction`_            timing, fill       +0.075               0.087                   2,029.86 um, 56.03%   72,818
+                              extracted
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -58,6 +60,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _release_1.1: release_1.1.rst
 .. _release_1.2: release_1.2.rst
 .. _release_window: release_window.rst
+.. _fill_extraction: fill_extraction.rst
 .. _constraint_check: constraint_check.rst
 .. _equivalence_pad_models: equivalence_pad_models.rst
 .. _place_first_full: place_first_full.rst
