@@ -5,10 +5,8 @@ Bensheim-CIC is a flat die of 2,755.62 um square in IHP SG13G2 with 80 pads.
 The module's link chip supplies the 120 MHz clock, the reset and the
 trigger. The chip clocks the eight front ends through ``fe_clk_o``, receives
 their frames on ``link_i`` and sends the event data to the link chip on eight
-DDR lines with ``dclk_o``. Release 1.2 is commit 03eb1bd, signed off, and
-its figures are given in the README and the release note
-(``runs/release_1.2.rst``). It has the routed layout of release 1.0 (commit
-5e7f0b5) with the metal fill of release 1.1 (commit a8f0f3c).
+DDR lines with ``dclk_o``. Release 1.3 is commit 2b1dfaa, and its figures
+are given in the README and the release note (``runs/release_1.3.rst``).
 
 Pads and package
 ----------------
@@ -183,19 +181,26 @@ Scan test and the tests for production are described under Production test.
 Estimated and unchecked
 -----------------------
 
-* The extracted timing does not see the metal fill, which the GDS alone
-  holds. The fill keeps off the wires of the nets whose paths would
-  otherwise fail with the fill, and with every fill shape held at ground, an
-  upper bound of the project's own estimate, register setup at the slow
-  corner keeps +0.017 ns and hold +0.086 ns (``make check-fill-coupling``,
-  ``runs/fill_coupling.rst``). The estimate leaves out fill two or more layers
-  away from a wire, and no extraction that sees the fill has been run.
-* The kit's extra DRC rules, the least width and spacing of fill among them,
-  were not run on the released GDS. Sign-off runs the main rules with the
-  density rules, as a release of over 10,000 cells does. Sign-off notes 976
+* Sign-off's extracted timing does not see the metal fill, which the GDS
+  alone holds. The project's check extracts the final layout again with the
+  router's extractor and every fill shape as a grounded wire, and times every
+  mode with it. On release 1.3 register setup at the slow corner keeps
+  +0.090 ns and hold +0.088 ns (``make check-fill-coupling``,
+  ``runs/fill_extraction.rst``, ``runs/release_1.3.rst``). Grounded fill errs
+  high, and the router's extractor reads about 1% more capacitance than
+  sign-off's. The check itself fails on one clock leaf buffer that has no
+  load and so no parasitics.
+* The kit's extra DRC rules ran on the released GDS beside the release
+  sign-off. Every table of the metal, via and fill rules gave 0 markers, and
+  the table of the front-end rules (wells, active, poly, implants, contacts,
+  seal ring, pads) was killed for memory after 23 minutes, so those rules
+  are unchecked on this GDS (``runs/release_1.3.rst``). Sign-off notes 976
   markers of the kit's bond pad against its I/O cell and does not count them.
-* The release window of ``rst_ni`` is not timed as an input budget. Only the
-  bound of one core period is checked.
+* At the slow corner ``fe_clk_o`` is high for 11.44 ns at its pin, not the
+  12.5 ns of the divider. On release 1.2 (10.59 ns) the cause was traced: the
+  rise passed three more buffers than the fall, and the output pad rises more
+  slowly than it falls. The interface gives no tolerance for the high phase,
+  and no timing check holds it.
 * The currents are the analysis's total power divided by 1.2 V. How much of
   it is the pad cells' own draw was not examined, and the drop analysis
   leaves the pads' current out.

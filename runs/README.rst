@@ -5,10 +5,12 @@ Each run that decided something has a record of its own. Times are in ns at
 the slow corner, and area is the core side with the utilization after
 placement. Overflow and DRC are counted once the flow routes.
 
-``signoff.csv`` holds the figures of the closure layout (commit a8143c4), as
-``signoff run signoff/cic.toml --record`` wrote them. The release 1.2 run
-(commit 03eb1bd) measured the same value in each of its 19 rows, so the file
-stands for release 1.2 too.
+``signoff.csv`` holds the figures that ``signoff run signoff/cic.toml
+--record`` wrote. Its rows of the exceptions check (exceptions, excepted
+endpoints, longest maximum delay, multicycles) were renewed with ``--only
+exceptions --record`` on the release 1.3 layout (commit 2b1dfaa), whose
+release run measured every other row within the record's tolerance; the other
+rows are those of the closure layout (commit a8143c4).
 
 The records ``bench_weaknesses``, ``bist_faults``, ``netlist_results``,
 ``views`` and ``fill_klayout`` were made while their changes were developed
@@ -53,12 +55,14 @@ Run                           Stage reached      WNS       TNS        Hold     O
                               release window
 `fill_extraction`_            timing, fill       +0.075               0.087                   2,029.86 um, 56.03%   72,818
                               extracted
+`release_1.3`_                sign-off, release  0.000     0.000      0.099    0        0     2,029.86 um, 55.88%   72,316
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
 .. _release_1.0: release_1.0.rst
 .. _release_1.1: release_1.1.rst
 .. _release_1.2: release_1.2.rst
+.. _release_1.3: release_1.3.rst
 .. _release_window: release_window.rst
 .. _fill_extraction: fill_extraction.rst
 .. _constraint_check: constraint_check.rst

@@ -200,3 +200,13 @@ Not checked
   and mixed corners (a slow chip with a fast board or the reverse).
 * ``trig_i`` inside its window. It changed only at 2 and 13 ns after the
   machine clock edge.
+
+Release 1.3
+-----------
+
+The release 1.3 run (commit 2b1dfaa) ran the same two releases at each corner
+on its own routed netlist, with phase and triggers right at both corners and
+a high phase of 11.437 ns at the slow corner and 12.247 ns at the fast one.
+Its slow runs also report 6 timing-check violations at 2.0 and 3.3 ns of
+simulated time, before ``clk_i`` starts, from the bench's own start-up
+(``runs/release_1.3.rst``).
