@@ -7,7 +7,7 @@ cic,bench_workload_start_ns,125038
 cic,cell_area_um2,1.50037e+06
 cic,core_area_um2,4.11948e+06
 cic,die_area_um2,7.59344e+06
-cic,excepted_endpoints,2686
+cic,excepted_endpoints,2690
 cic,exceptions,36
 cic,hold_slack_ns,0.09428
 cic,max_delays_ns,196.666
