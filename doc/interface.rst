@@ -147,8 +147,9 @@ earlier chip, is closed and its record written, unless
 * c > 0, p < 7 and it has a pixel in column 119 of chip c-1 (in any row).
 
 All clusters are closed after the last row pair of chip 7. The merger sends
-an entry once it and every entry before it are closed, and frees it. Because
-entries are freed while an event is labelled, an event can have more than
+an entry once it and every entry before it are closed, and frees it. The
+time from a record's close to its word is free; only the rates of the
+specification are promised. Because entries are freed while an event is labelled, an event can have more than
 512 pixel records.
 
 When the clusterizer must start a cluster while all 512 entries are in use,
@@ -164,10 +165,11 @@ count counts every refused start, including clusters absorbed later. The
 records of an event therefore do not depend on how full the output buffer
 is.
 
-The bank decision is taken once for each window step of 8 columns, before
-the step's own merges are written. An entry that a merge empties in a step
-therefore still counts as open for the starts of that step, and a start can
-be dropped although an earlier pixel of its step emptied the oldest entry.
+The bank decision is taken once for each window step of W columns (8 as
+built), before the step's own merges are written. An entry that a merge
+empties in a step therefore still counts as open for the starts of that step,
+and a start can be dropped although an earlier pixel of its step emptied the
+oldest entry.
 
 The clusterizer has 95 cluster labels, four of which are held ready for the
 column pairs of the next step. Every open cluster holds a label, dropped ones
@@ -248,8 +250,8 @@ while ``spi_cs_ni`` is low: an address byte (bit 7 set for a read, bits 6:0
 the register address), a turnaround byte that is ignored, and 16 data bits.
 A write takes effect after the 32nd rising edge of ``spi_sclk_i``. A read
 returns on ``spi_miso_o`` the register value taken after the address byte.
-``spi_miso_o`` changes on falling edges and is low outside the data bits. A
-frame that ends early is discarded, and bits after the 32nd are ignored.
+``spi_miso_o`` changes on falling edges and is low outside the data bits.
+It goes low when ``spi_cs_ni`` rises. A frame that ends early is discarded, and bits after the 32nd are ignored.
 Writes to read-only registers and accesses to unlisted addresses are ignored,
 and such reads return zero. After ``rst_ni`` the slave ignores ``spi_sclk_i``
 until it has seen ``spi_cs_ni`` high. A frame whose chip select falls before
@@ -272,7 +274,8 @@ Address Register           Type Reset   Content
 0x06    ``DROPPED_COUNT``  R    0x0000  pixel clusters dropped
 0x07    ``ERROR_COUNT``    R    0x0000  triggers refused
 0x08    ``LOST_COUNT``     R    0x0000  events lost with the queue full
-0x10-17 ``FE_DELAY0-7``    RW   0x0008  d(c), bits 7:0
+0x10-17 ``FE_DELAY0-7``    RW   0x0008  d(c), bits 7:0; bits 15:8 read
+                                        as zero
 ======= ================== ==== ======= =====================================
 
 Counters 0x04 to 0x08 saturate at 0xFFFF. A write and a count in the same
@@ -384,6 +387,13 @@ event with the queue full           event lost and counted
 pixel bank full, oldest closed      clusterizer waits
 pixel bank full, oldest open        cluster dropped and counted
 BIST request during traffic         new events overflow until the run ends
+``rst_ni`` during a BIST request or the request or run is cancelled, and
+run                                 ``BIST_STATUS`` reads 000 after the reset
+TAP reset after the Update-DR of    the run takes place (``trst_ni`` within
+``BIST_START``                      one ``clk_i`` period of that TCK edge
+                                    may cancel it)
+``BIST_START`` while a run is       ignored
+requested or in progress
 SPI access during reset             ignored
 SPI write and counter update        cannot meet (counters are read-only)
 =================================== ========================================
