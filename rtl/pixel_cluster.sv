@@ -763,6 +763,11 @@ module pixel_cluster #(
   // cycle of its own. It waits until every earlier write has landed, so the
   // head flag tells whether the oldest open cluster blocks the bank, and
   // starts beyond the free entries are then dropped.
+  // The decision is taken only while the window holds a valid step. The
+  // window and its starts change only at a commit or when words load into an
+  // empty window, so a decision taken in a cycle without commit is for the
+  // step that commits next. Until that commit the free count can only grow,
+  // and with the oldest entry open no entry is freed.
   logic       ops_ready;
   logic       ops_idle;
   logic       table_quiet;
@@ -784,10 +789,13 @@ module pixel_cluster #(
       tight_go_q <= 1'b0;
       tight_entries_q <= '0;
     end else begin
-      tight_go_q <= !commit && !roomy && tight_go;
+      tight_go_q <= word_valid_q && !commit && !roomy && tight_go;
       tight_entries_q <= tight_entries;
     end
   end
+
+  a_grant_within_starts: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    !commit || granted_entries <= starts);
 
   // step commit
   logic end_valid_q;
