@@ -13,13 +13,22 @@ module framer (
 );
 
   // link phase
-  // no reset, because dclk_o is made from these while the core is in reset
+  // Cleared with the core reset, so that no divider tick from before the release
+  // is counted, whatever the release phase. The first tick after the release
+  // (link edge 0 at R0+3) then reaches period_q at R0+6, which the reset value of
+  // 1 makes the second link period of slot 0: bit time 0 of every word comes at
+  // R0+12+12k.
   logic tick_d1_q;
   logic tick_d2_q;
 
-  always_ff @(posedge clk_i) begin
-    tick_d1_q <= tick_i;
-    tick_d2_q <= tick_d1_q;
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      tick_d1_q <= 1'b0;
+      tick_d2_q <= 1'b0;
+    end else begin
+      tick_d1_q <= tick_i;
+      tick_d2_q <= tick_d1_q;
+    end
   end
 
   // word slots of four link periods
@@ -29,7 +38,7 @@ module framer (
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      period_q <= '0;
+      period_q <= 2'd1;
       fetch_q <= 1'b0;
       sending_q <= 1'b0;
     end else begin
