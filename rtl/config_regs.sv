@@ -135,7 +135,8 @@ module config_regs (
     case (rd_addr_i)
       7'h00: read_value = ID;
       7'h01: read_value = scratch_q;
-      7'h02: read_value = {11'd0, bist_fail_i, bist_done_i, bist_busy_i, event_lost_q, trigger_error_q};
+      // busy and fail as the TAP shows them: busy only while done is clear, fail only while it is set
+      7'h02: read_value = {11'd0, bist_fail_i && bist_done_i, bist_done_i, bist_busy_i && !bist_done_i, event_lost_q, trigger_error_q};
       7'h03: read_value = trigger_count_q;
       7'h04: read_value = overflow_count_q;
       7'h05: read_value = trunc_count_q;

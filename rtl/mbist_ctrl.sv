@@ -41,6 +41,12 @@ module mbist_ctrl (
   logic   busy_q;
   logic   done_q;
   logic   fail_q;
+  logic   ended_q;
+  logic   result_q;
+  logic   want_busy;
+  logic   want_done;
+  logic   want_fail;
+  logic   [3:0] gap_q;
 
   // request from the TAP
   // the synchronizer and the edge detector have no reset, so they follow the request through a
@@ -69,9 +75,8 @@ module mbist_ctrl (
       bist_en_q <= 1'b0;
       clear_q <= 1'b0;
       start_q <= 1'b0;
-      busy_q <= 1'b0;
-      done_q <= 1'b0;
-      fail_q <= 1'b0;
+      ended_q <= 1'b0;
+      result_q <= 1'b0;
     end else begin
       clear_q <= 1'b0;
       start_q <= 1'b0;
@@ -80,9 +85,7 @@ module mbist_ctrl (
           if (request_rise) begin
             state_q <= HOLD;
             hold_q <= 1'b1;
-            busy_q <= 1'b1;
-            done_q <= 1'b0;
-            fail_q <= 1'b0;
+            ended_q <= 1'b0;
           end
         end
         HOLD: begin
@@ -127,9 +130,8 @@ module mbist_ctrl (
             clear_q <= 1'b1;
             freeze_q <= 1'b0;
             hold_q <= 1'b0;
-            busy_q <= 1'b0;
-            done_q <= 1'b1;
-            fail_q <= |fail_i;
+            ended_q <= 1'b1;
+            result_q <= |fail_i;
           end
         end
         default: begin
@@ -142,6 +144,58 @@ module mbist_ctrl (
   // freeze is raised in the cycle that first sees the core drained, so a clusterizer cannot take a
   // queued overflow event in that cycle and leave a record behind the clear.
   assign freeze_o = freeze_q || (state_q == HOLD && drained_i);
+
+  // status
+  // busy, done and fail cross into the TCK domain each through its own
+  // synchronizer, and the crossing bound lets each path take up to one TCK
+  // period (100 ns). The TAP shows busy only while done is clear and fail only
+  // while done is set, so only a change of done changes what a capture of
+  // BIST_STATUS shows. The three bits change one at a time, busy, done and fail
+  // at the start of a run and fail, done and busy at its end, each STATUS_GAP
+  // cycles (133 ns) after the one before. Synchronizers that sample at the
+  // same TCK edges therefore see busy and fail settled before the change of
+  // done, and every capture shows the status of one run.
+  localparam int STATUS_GAP = 16;
+
+  assign want_busy = state_q != IDLE;
+  assign want_done = ended_q;
+  assign want_fail = ended_q && result_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      busy_q <= 1'b0;
+      done_q <= 1'b0;
+      fail_q <= 1'b0;
+      gap_q <= '0;
+    end else if (gap_q != '0) begin
+      gap_q <= gap_q - 4'd1;
+    end else if (want_busy) begin
+      if (!busy_q) begin
+        busy_q <= 1'b1;
+        gap_q <= 4'(STATUS_GAP - 1);
+      end else if (done_q) begin
+        done_q <= 1'b0;
+        gap_q <= 4'(STATUS_GAP - 1);
+      end else if (fail_q) begin
+        fail_q <= 1'b0;
+        gap_q <= 4'(STATUS_GAP - 1);
+      end
+    end else begin
+      if (fail_q != want_fail) begin
+        fail_q <= want_fail;
+        gap_q <= 4'(STATUS_GAP - 1);
+      end else if (done_q != want_done) begin
+        done_q <= want_done;
+        gap_q <= 4'(STATUS_GAP - 1);
+      end else if (busy_q) begin
+        busy_q <= 1'b0;
+        gap_q <= 4'(STATUS_GAP - 1);
+      end
+    end
+  end
+
+  a_status_one_bit: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    $countones({busy_q, done_q, fail_q} ^ $past({busy_q, done_q, fail_q})) <= 1);
 
   assign hold_o = hold_q;
   assign bist_en_o = bist_en_q;

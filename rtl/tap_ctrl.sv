@@ -124,6 +124,9 @@ module tap_ctrl
   assign bsr_extest_o = ir_q == EXTEST;
 
   // status from the core
+  // The core changes busy, done and fail one at a time and far enough apart that
+  // these synchronizers see them in order. Busy is shown only while done is clear
+  // and fail only while done is set, so a capture shows the status of one run.
   sync_2ff u_ack_sync (
     .clk_i (tck_i),
     .rst_ni(trst_ni),
@@ -167,7 +170,7 @@ module tap_ctrl
     if (state_q == CAPTURE_DR) begin
       case (ir_q)
         BIST_START: dr_q[0] <= request_q;
-        BIST_STATUS: dr_q[2:0] <= {fail, done, busy};
+        BIST_STATUS: dr_q[2:0] <= {fail && done, done, busy && !done};
         BIST_SELECT: dr_q[3:0] <= select_q;
         BIST_RESULT: dr_q <= bist_result_i;
         default: dr_q[0] <= 1'b0;

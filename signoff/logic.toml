@@ -12,7 +12,7 @@ reason = "lockup latches (sg13g2_dllrq_1, reset tied inactive) that the scan sti
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_spi_slave.wr_toggle_q", "u_core.u_spi_slave.rd_toggle_q", "u_core.u_tap_ctrl.request_q", "u_core.u_mbist_ctrl.u_request_sync.stage2_q", "u_core.u_mbist_ctrl.busy_q", "u_core.u_mbist_ctrl.done_q", "u_core.u_mbist_ctrl.fail_q"]
-reason = "SPI write and read toggles into the core, the BIST request level into the core and its acknowledge back to the TAP, and the BIST busy, done and fail levels into the TAP, each through a two-stage synchronizer"
+reason = "SPI write and read toggles into the core, the BIST request level into the core and its acknowledge back to the TAP, and the BIST busy, done and fail levels into the TAP, each through a two-stage synchronizer. As a group the status bits change one at a time, 16 core cycles (133 ns) apart, more than the crossing bound of one TCK period, and the TAP shows busy only while done is clear and fail only while done is set, so a capture of BIST_STATUS shows the status of one run"
 
 [[crossing]]
 scheme = "synchroniser"

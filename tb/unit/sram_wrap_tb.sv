@@ -209,6 +209,29 @@ module sram_wrap_tb;
     end
   end
 
+  // status order
+  // The BIST status bits change one at a time and at least STATUS_GAP cycles
+  // apart, so that the TAP's synchronizers see them in order (Interface, BIST).
+  localparam int STATUS_GAP = 16;
+  logic [2:0] status_last = '0;
+  int         status_change_cycle = -STATUS_GAP;
+
+  always @(posedge clk) begin
+    #1;
+    if (rst_n && {fail, done, busy} != status_last) begin
+      check($countones({fail, done, busy} ^ status_last) == 1,
+            $sformatf("status %b to %b changes one bit", status_last, {fail, done, busy}));
+      check(cycle - status_change_cycle >= STATUS_GAP,
+            $sformatf("status change %0d cycles after the one before", cycle - status_change_cycle));
+      status_change_cycle = cycle;
+    end
+    if (!rst_n) begin
+      status_change_cycle = cycle - STATUS_GAP;
+    end
+    status_last = {fail, done, busy};
+  end
+
+
   always @(posedge clk) begin
     if (u_ctrl.state_q == u_ctrl.ENABLE && !u_ctrl.bist_en_q) begin
       enable_rise_cycle <= cycle;
@@ -224,7 +247,6 @@ module sram_wrap_tb;
     @(posedge clk);
     #1 start_req = 1'b0;
     wait (hold);
-    check(busy && !done, "busy and not done once held");
     check(!freeze && !bist_en, "no freeze or enable before drained");
     repeat (drain_delay) @(posedge clk);
     check(!freeze && !bist_en, "still no freeze while not drained");
@@ -232,13 +254,18 @@ module sram_wrap_tb;
     #1 check(freeze, "freeze in the cycle that sees drained");
     wait (bist_en);
     start_cycle = cycle;
+    // the status bits change one at a time, STATUS_GAP cycles apart
+    repeat (3 * STATUS_GAP) @(posedge clk);
+    #1 check(busy && !done && !fail, "busy, neither done nor fail during the run");
     wait (done);
     run_cycles = cycle - start_cycle;
     #1 drained = 1'b0;
     @(posedge clk);
     #1;
-    check(!busy && !hold && !freeze && !bist_en, "released after done");
+    check(!hold && !freeze && !bist_en, "released by done");
     check(clear_pulses == 1, $sformatf("one clear pulse, saw %0d", clear_pulses));
+    repeat (STATUS_GAP) @(posedge clk);
+    #1 check(!busy && done, "busy cleared after done");
     repeat (3) @(posedge clk);
     check_enable_rule();
   endtask
@@ -419,9 +446,10 @@ module sram_wrap_tb;
     repeat (4) @(posedge clk);
     #1 start_req = 1'b0;
     drained = 1'b1;
+    wait (!done);
     wait (done);
     #1 drained = 1'b0;
-    repeat (20) @(posedge clk);
+    repeat (2 * STATUS_GAP) @(posedge clk);
     check(!busy && done && !hold, "no second run from an edge during the first");
     check_clean("run with an edge inside");
     en_history.delete();
