@@ -218,6 +218,41 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_inv_*"]
     puts $report [format "%s late by %.3f ns, fed from %s" [get_full_name $cell] $late [$net getName]]
   }
 }
+
+# A move can take away the only load of a tree buffer, which then drives
+# nothing and would be left without parasitics in the extraction and the
+# views. Such buffers are removed, again until none is left, since a removal
+# can leave the buffer before it without load in turn.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+    if {$loads == 0} {
+      puts $report [format "%s removed, it drives nothing" [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
+  }
+}
 estimate_parasitics -placement
 close $report
 report_clock_skew > $out/skew.rpt
