@@ -39,6 +39,7 @@ include tools/bench_sim.mk
 include tools/release_window.mk
 include tools/fill_extract.mk
 include tools/route_hold.mk
+include tools/unit_benches.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff check-scan-routed synth floorplan scan power place stitch cts route final check-floorplan sdf scan-shift scan-capture bist-sim netlist-sims bench-sim equivalence early reset-xcheck picture clean FORCE
