@@ -324,6 +324,8 @@ over the two 512-word macros. ``A_BIST_EN`` falls two cycles after both have
 finished, the slot ring, bank pointers and output buffer pointers are
 cleared, and readout resumes with the queued overflow events. A run takes
 under 6,000 cycles of ``clk_i`` from the rise of ``A_BIST_EN`` to done.
+Every capture of ``BIST_STATUS`` reads one of 000 (no run since the reset),
+001 (a run in progress), 010 (the last run passed) and 110 (it failed).
 
 March C- is ⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), elements 0 to
 5, with operation 0 the first of an element. Each macro keeps its first

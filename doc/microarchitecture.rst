@@ -146,9 +146,10 @@ flags and directory in one cycle.
 The strip clusterizer reserves and writes an entry in the same cycle. The
 pixel clusterizer reserves up to ceil(W/2) entries in a window step, at most
 one start in each column pair, and when fewer entries than that are free it
-takes a cycle of its own for the decision. The
-pixel clusterizer reserves when it starts a cluster and writes the record
-or an empty word when the cluster closes or is merged away.
+takes a cycle of its own for the decision. That cycle must hold the step that
+commits next, so no decision is taken while the window waits for the next
+row pair's words. The pixel clusterizer reserves when it starts a cluster and
+writes the record or an empty word when the cluster closes or is merged away.
 
 Merger, output buffer and framer
 --------------------------------
@@ -182,8 +183,11 @@ goes out in the next slot. Each line is the XOR of a rising-edge and a
 falling-edge register. ``dclk_o`` is the OR of a rising-edge register that
 holds the cycle after the tick and a falling-edge register half a cycle
 behind it, so it needs no reset, runs through reset and follows the
-divider's stretched low phase. ``idle_o`` is high when the framer holds no
-word and fetches none.
+divider's stretched low phase. The registers that delay the divider's tick
+are cleared by the core reset and the count of link periods starts at 1, so
+no tick from before the release is counted and bit time 0 of every word
+comes at R0+12+12k at each of the three release phases. ``idle_o`` is high
+when the framer holds no word and fetches none.
 
 Memory test
 -----------
@@ -196,9 +200,17 @@ first cycle with ``drained_i`` high (combinationally, so that no clusterizer
 takes an event in that cycle, and ``drained_i`` must not depend on
 ``freeze_o``). ``bist_en_o`` (A_BIST_EN) rises three cycles later and
 ``seq_start_o`` pulses two cycles after that. Two cycles after the last
-access ``bist_en_o`` falls, and two cycles later ``clear_o`` pulses, done and
-fail are set, and ``freeze_o`` and ``hold_o`` fall. A run takes 5,128
-cycles from the rise of ``bist_en_o`` to done. ``start_ack_o`` follows the
+access ``bist_en_o`` falls, and two cycles later ``clear_o`` pulses and
+``freeze_o`` and ``hold_o`` fall.
+
+The status bits cross into the TCK domain through a synchronizer each, and
+the crossing bound lets each path take up to one TCK period. They therefore
+change one at a time, 16 cycles (133 ns) apart: busy, done and fail at the
+start of a run, and fail, done and busy at its end. The TAP and the
+``STATUS`` register show busy only while done is clear and fail only while
+done is set, so only a change of done changes what a capture shows. A run
+takes 5,129 cycles from the rise of ``bist_en_o`` to done, 16 more when a
+macro fails. ``start_ack_o`` follows the
 synchronized request level. A core reset during a run drops ``bist_en_o`` at
 once.
 
