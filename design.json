@@ -87,6 +87,7 @@
       "+test=overflow",
       "+test=clusters",
       "+test=pressure",
+      "+test=bank",
       "+test=bist",
       "+test=bist_faults",
       "+test=spi",

@@ -7,7 +7,9 @@ import cic_model as model
 from cic_model import CHIPS, COLUMNS, ROWS, FLAG_BIST, FLAG_OVERFLOW
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("smoke", "workload", "random", "bursts", "overflow", "clusters", "edges", "bist", "labels", "readers")
+CASE_NAMES = (
+    "smoke", "workload", "random", "bursts", "overflow", "clusters", "edges", "bist", "labels", "readers", "bank",
+)
 
 # readout estimate, in core cycles
 CORE_PER_LINK = 3
@@ -427,6 +429,41 @@ def edges_case():
     return delays, triggers, maps, 0
 
 
+# full bank behind a backed-up output
+# The backlog event's words fill the output buffer, so the merger is still sending the strip records
+# of the full event behind it when the clusterizer has finished that event, with its 511 clusters
+# closed and one bank entry free. The late event arrives then, into an idle window that still holds
+# the first step of the full event's last row pair. In the first group that step is empty and the
+# late event starts a cluster in its own first step. In the second group it is the other way round.
+# These spacings hold for the window of 8 columns and the present pipelines.
+BANK_BACKLOG_CLUSTERS = 500
+BANK_LATE_SPACING = 1040
+BANK_GROUP_SPACING = 4200
+
+
+def bank_case():
+    rng = random.Random(79)
+    strips = [(chip, strip) for chip in range(CHIPS) for strip in range(0, model.STRIPS, 2)]
+    late_strips = [(chip, 60) for chip in range(CHIPS)]
+    grid = [pixel for chip in range(CHIPS) for pixel in fill_grid(chip, range(0, ROWS, 2), range(0, COLUMNS, 2))]
+    last_step = [(chip, row, column) for chip, row, column in grid
+                 if chip == CHIPS - 1 and row >= ROWS - 2 and column < model.WINDOW]
+    away = [pixel for pixel in grid if pixel not in last_step]
+    maps = []
+    triggers = []
+    for group in range(2):
+        kept = last_step[:1] if group else []
+        first = [] if group else [(0, 0, 2)]
+        full = rng.sample(away, model.BANK_ENTRIES - 1 - len(kept)) + kept
+        late = first + small_clusters(rng, 12, chips=range(1, CHIPS), taken=set(first))
+        maps.append(model.map_from_pixels(rng.sample(grid, BANK_BACKLOG_CLUSTERS), strips))
+        maps.append(model.map_from_pixels(full, strips))
+        maps.append(model.map_from_pixels(late, late_strips))
+        time = 5 + BANK_GROUP_SPACING * group
+        triggers += [time, time + model.FRAME_CYCLES, time + model.FRAME_CYCLES + BANK_LATE_SPACING]
+    return [8] * CHIPS, triggers, maps, 0
+
+
 def bist_case():
     rng = random.Random(61)
     triggers = [5]
@@ -447,6 +484,7 @@ BUILDERS = {
     "bist": bist_case,
     "labels": labels_case,
     "readers": readers_case,
+    "bank": bank_case,
 }
 
 

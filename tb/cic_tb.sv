@@ -688,6 +688,35 @@ module cic_tb;
     check_counters();
   endtask
 
+  // Each group of the bank case is a backlog event, a full event and a late event. A word leaves the
+  // pads at most 256 words after it enters the output buffer, and the full event has 240 strip words,
+  // so its first pixel entry is freed no earlier than 16 words before its header leaves. A late event
+  // whose frames end 256 cycles before that header therefore finds the full event's entries in the bank.
+  task automatic run_bank();
+    int full_tag;
+    int late_tag;
+    bit found;
+    real margin;
+
+    run_case_test();
+    for (int late = 2; late < case_triggers[0]; late += 3) begin
+      full_tag = case_first_tag + late - 1;
+      late_tag = case_first_tag + late;
+      found = 0;
+      foreach (u_receiver.history[i])
+        if (!found && u_receiver.history[i].tag == full_tag && u_frontend.last_bit.exists(late_tag)) begin
+          found = 1;
+          margin = (u_receiver.history[i].header_time - u_frontend.last_bit[late_tag]) / period;
+          note($sformatf("bank: frames of event %0d ended %0.0f cycles before the header of event %0d left",
+                         u_receiver.history[i].number + 1, margin, u_receiver.history[i].number));
+          if (margin < 256.0)
+            fail($sformatf("testbench: event %0d came too late to find a full bank", u_receiver.history[i].number + 1));
+        end
+      if (!found)
+        fail($sformatf("testbench: bank timing of case trigger %0d not seen", late));
+    end
+  endtask
+
   // test mode: the SPI slave takes clk_i as its clock, and while events go out the forwarded
   // clocks stop
   task automatic check_test_mode();
@@ -1286,7 +1315,7 @@ module cic_tb;
     join_none
 
     case (test_name)
-      "workload", "random", "bursts", "overflow", "bist": case_names.push_back(test_name);
+      "workload", "random", "bursts", "overflow", "bist", "bank": case_names.push_back(test_name);
       "clusters": case_names = '{"clusters", "edges"};
       "pressure": case_names = '{"readers", "labels"};
       "tap": case_names.push_back("edges");
@@ -1324,6 +1353,7 @@ module cic_tb;
       case (test_name)
         "workload": run_workload();
         "random", "bursts", "overflow": run_case_test();
+        "bank": run_bank();
         "clusters", "pressure": run_two_cases();
         "bist": run_bist_test();
         "bist_faults": begin
