@@ -97,16 +97,28 @@ module pixel_cluster_tb #(
   int write_busy_percent = 0;
   int pop_percent = 100;
   int end_ready_percent = 100;
+  int bank_hold = 0;
+  int read_delay = 0;
+  bit [7:0] late_pairs = '0;
 
   // hit-map buffers: a read waits while a receiver write takes the macro
   logic [63:0] buffer_mem [CHIPS][256];
   logic [1:0]  read_pipe [CHIPS];
   logic [7:0]  read_addr [CHIPS][2];
   logic [7:0]  writing;
+  int          request_age = 0;
 
+  function automatic bit late_word(input logic [7:0] address);
+    int offset;
+    offset = int'(address) % 34 - 2;
+    return offset >= 0 && late_pairs[offset / 4];
+  endfunction
+
+  // the first word of a late row pair waits read_delay cycles for its grant
   always @(negedge clk) begin
     for (int chip = 0; chip < CHIPS; chip++) begin
-      writing[chip] = ($urandom % 100) < write_busy_percent;
+      writing[chip] = ($urandom % 100) < write_busy_percent
+        || (rd_req[chip] && late_word(rd_addr) && request_age < read_delay);
     end
   end
 
@@ -173,7 +185,10 @@ module pixel_cluster_tb #(
           log_written[bank_seq[wr_entry]] <= 1'b1;
         end
       end
-      if (head < tail && bank_closed[head % ENTRIES] && ($urandom % 100) < pop_percent) begin
+      // A held bank frees its closed head only while fewer than bank_hold
+      // entries are free, so it stays full of closed entries.
+      if (head < tail && bank_closed[head % ENTRIES]
+          && (bank_hold == 0 ? ($urandom % 100) < pop_percent : 32'(free) < bank_hold)) begin
         bank_reserved[head % ENTRIES] <= 1'b0;
         bank_closed[head % ENTRIES] <= 1'b0;
         head++;
@@ -722,6 +737,19 @@ module pixel_cluster_tb #(
     end
   endtask
 
+  // One start in each window step, at its first column in the top row of a
+  // row pair, but in step 0 only for the row pairs of the given parity. Step
+  // 0 thus starts one cluster and none in turn from one row pair to the next.
+  task automatic step_dot_map(input int index, input int parity);
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        for (int column = pair % 2 == parity ? 0 : WINDOW; column < columns; column += WINDOW) begin
+          set_pixel(index, chip, 2 * pair, column);
+        end
+      end
+    end
+  endtask
+
   // checking
   task automatic check_events(input int first, input int last);
     for (int index = first; index < last; index++) begin
@@ -773,6 +801,36 @@ module pixel_cluster_tb #(
     end
   end
 
+  // held bank monitors
+  // These blocks stay below every block that draws random numbers, because
+  // each block takes its seed in the order of the source, and the draws of
+  // the other tests then stay as they were.
+  int quiet_cycles = 0;
+  int late_loads = 0;
+  int short_open_cycles = 0;
+
+  always @(posedge clk) begin
+    request_age <= rd_req != '0 ? request_age + 1 : 0;
+  end
+
+  // A row pair counts as loaded late when its last word arrives after 16
+  // cycles without a reservation. Every step but the first starts a cluster
+  // in these maps, so the window has run out of steps by then.
+  always @(posedge clk) begin
+    if (rst_n && bank_hold != 0) begin
+      quiet_cycles <= rsv_count != '0 ? 0 : quiet_cycles + 1;
+      if (32'(free) < WINDOW && !head_closed) begin
+        short_open_cycles <= short_open_cycles + 1;
+      end
+      for (int chip = 0; chip < CHIPS; chip++) begin
+        if (rd_valid[chip] && late_word(read_addr[chip][1]) && (int'(read_addr[chip][1]) % 34 - 2) % 4 == 3
+            && free >= 10'd1 && free <= 10'd3 && head_closed && quiet_cycles >= 16) begin
+          late_loads <= late_loads + 1;
+        end
+      end
+    end
+  end
+
   function automatic bit all_written();
     return written_count == bank_tail;
   endfunction
@@ -790,9 +848,47 @@ module pixel_cluster_tb #(
     end
     repeat (20) @(posedge clk);
     check(ends_taken == events, $sformatf("%s: %0d of %0d events ended", name, ends_taken - first, events - first));
+    check(all_written(), $sformatf("%s: every reserved entry written (%0d reserved, %0d written)", name, bank_tail, written_count));
     check_events(first, ends_taken);
     check(protocol_errors == 0, $sformatf("%s: bank and buffer protocol", name));
     $display("%s: events %0d to %0d, %0d cycles", name, first, ends_taken - 1, cycle - start_cycle);
+  endtask
+
+  // The words of each even row pair arrive after the last step of the row
+  // pair before, while the bank is held at 1 to 3 free entries with its oldest
+  // entry closed. The maps start at most one cluster a step, so the
+  // clusterizer never waits for more entries than the held bank frees.
+  task automatic late_words(input string name, input int parity);
+    int loads;
+    int short_open;
+    int dropped;
+    loads = late_loads;
+    short_open = short_open_cycles;
+    dropped = 0;
+    read_delay = 100;
+    late_pairs = 8'b0101_0101;
+    for (int held = 3; held >= 1; held--) begin
+      int first;
+      bank_hold = held;
+      first = events;
+      repeat (2) begin
+        int index;
+        index = new_event();
+        step_dot_map(index, parity);
+      end
+      run_batch($sformatf("%s, %0d free", name, held), 100000);
+      for (int index = first; index < ends_taken; index++) begin
+        dropped += end_dropped_log[index];
+      end
+    end
+    check(short_open_cycles == short_open,
+      $sformatf("%s: oldest entry closed while the bank was short (%0d cycles open)", name, short_open_cycles - short_open));
+    check(dropped == 0, $sformatf("%s: no start dropped while the oldest entry was closed (%0d dropped)", name, dropped));
+    check(late_loads - loads >= 96, $sformatf("%s: %0d of 192 row pairs loaded late into a held bank", name, late_loads - loads));
+    $display("%s: %0d of 192 row pairs loaded late into a held bank", name, late_loads - loads);
+    bank_hold = 0;
+    read_delay = 0;
+    late_pairs = '0;
   endtask
 
   initial begin
@@ -884,6 +980,10 @@ module pixel_cluster_tb #(
       check(cycles <= (events - first - 4) * 64 * ((COLUMNS + WINDOW - 1) / WINDOW),
         "full-hit events within 64 x ceil(120/W) cycles each");
     end
+
+    // late words into a held bank
+    late_words("late words, start after none", 0);
+    late_words("late words, none after a start", 1);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
