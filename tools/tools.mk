@@ -35,11 +35,11 @@ define run_timing
 	@cat $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(MODES),$(BUILD_DIR)/$(1)/$(mode).$(corner).timing.rpt))
 endef
 
-# nets of mode $(1) whose setup slack under the first fill's capacitance is
-# below FILL_KEEPOUT_SLACK, for the fill keep-out (flow/fill_nets.tcl)
+# nets of mode $(1) whose setup slack with the first fill extracted is below
+# FILL_KEEPOUT_SLACK, for the fill keep-out (flow/fill_nets.tcl)
 define run_fill_nets
 	@echo "fill keep-out nets $(1): $(FINAL_DIR)/keepout/$(1).log"
-	@MODE=$(1) FILL_NETS=$(FINAL_DIR)/keepout/$(1).nets FILL_BOUND_SPEF=$(FINAL_DIR)/keepout/bound.spef \
+	@MODE=$(1) FILL_NETS=$(FINAL_DIR)/keepout/$(1).nets FILL_SPEF=$(FINAL_DIR)/keepout/first_fill.slow.spef \
 	  FILL_KEEPOUT_SLACK=$(FILL_KEEPOUT_SLACK) \
 	  laypnr -exit -no_splash -threads $(THREADS) -log $(FINAL_DIR)/keepout/$(1).log \
 	  flow/fill_nets.tcl > /dev/null 2>&1 || { tail -25 $(FINAL_DIR)/keepout/$(1).log; exit 1; }
