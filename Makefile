@@ -131,17 +131,16 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(call run_timing,route,extraction)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl flow/fill_nets.tcl scripts/fill.py scripts/fill_coupling.py \
-	  $(GDS_TOOL_FILES) $(LAYOUT_SCRIPTS),$(FILL_KEEPOUT_SLACK) $(FILL_KEEPOUT_C_UNIT))
+	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/export.tcl flow/fill_nets.tcl flow/fill_extract.tcl scripts/fill.py \
+	  scripts/fill_boxes.py $(GDS_TOOL_FILES) $(FILL_EXTRACT_TOOL_FILES) $(LAYOUT_SCRIPTS),$(FILL_KEEPOUT_SLACK) $(FILL_KEEPOUT_C_UNIT))
 
 # The seal ring follows the die outline of the routed DEF, and the fill is
 # added to the GDS that the final stage writes without it, in two passes. The
-# first fills without a keep-out. Its capacitance, bounded with the fill at
-# ground as make fill-coupling bounds it, goes into the route stage's
-# parasitics, written with the slow corner's capacitance unit of sign-off's
-# parasitics (1.12 pF); every net whose setup slack in func or bist then falls
-# below FILL_KEEPOUT_SLACK gets a fill keep-out, and the second pass fills
-# around it.
+# first fills without a keep-out. The route stage's DEF is extracted with that
+# fill as grounded wires, as make check-fill-coupling extracts the final one,
+# and timed with the slow corner's capacitance unit of sign-off's parasitics
+# (1.12 pF); every net whose setup slack in func or bist then falls below
+# FILL_KEEPOUT_SLACK gets a fill keep-out, and the second pass fills around it.
 FILL_KEEPOUT_SLACK = 0.03
 FILL_KEEPOUT_C_UNIT = 1.12 PF
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
@@ -154,18 +153,18 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
 	@mkdir -p $(FINAL_DIR)/keepout
 	python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_DIR)/keepout/$(TOP).first_fill.gds --jobs $(THREADS) \
 	  > $(FINAL_DIR)/keepout/first_fill.log 2>&1 || { tail -20 $(FINAL_DIR)/keepout/first_fill.log; exit 1; }
-	python3 scripts/fill_coupling.py --gds $(FINAL_DIR)/keepout/$(TOP).first_fill.gds --def $(BUILD_DIR)/route/$(TOP).def \
-	  --tech-lef $(TECH_LEF) --stack $(KLAYOUT_PATH)/tech/d25/sg13g2_beol.lyd25 \
-	  --itf $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf --spef-in $(BUILD_DIR)/route/$(TOP).spef \
-	  --spef-out $(FINAL_DIR)/keepout/bound.spef --c-unit '$(FILL_KEEPOUT_C_UNIT)' --jobs $(THREADS) --out $(FINAL_DIR)/keepout \
-	  > $(FINAL_DIR)/keepout/bound.log 2>&1 || { tail -20 $(FINAL_DIR)/keepout/bound.log; exit 1; }
+	python3 scripts/fill_boxes.py --gds $(FINAL_DIR)/keepout/$(TOP).first_fill.gds --top $(TOP) \
+	  --out $(FINAL_DIR)/keepout/fill_boxes.txt
+	$(call run_fill_extract,$(FINAL_DIR)/keepout/fill_boxes.txt,$(FINAL_DIR)/keepout/first_fill.spef,$(BUILD_DIR)/route/$(TOP).def)
+	@grep -qx '\*C_UNIT 1 PF' $(FINAL_DIR)/keepout/first_fill.spef || { echo "first fill's parasitics are not in pF"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(FILL_KEEPOUT_C_UNIT)/' $(FINAL_DIR)/keepout/first_fill.spef > $(FINAL_DIR)/keepout/first_fill.slow.spef
 	$(call run_fill_nets,func)
 	$(call run_fill_nets,bist)
 	python3 scripts/fill.py $(FINAL_NOFILL_GDS) $(FINAL_GDS) --jobs $(THREADS) \
 	  --def $(BUILD_DIR)/route/$(TOP).def --tech-lef $(TECH_LEF) \
 	  --keepout-nets $(FINAL_DIR)/keepout/func.nets $(FINAL_DIR)/keepout/bist.nets \
 	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
-	@rm -f $(FINAL_DIR)/keepout/$(TOP).first_fill.gds $(FINAL_DIR)/keepout/bound.spef
+	@rm -f $(FINAL_DIR)/keepout/$(TOP).first_fill.gds $(FINAL_DIR)/keepout/fill_boxes.txt $(FINAL_DIR)/keepout/first_fill*.spef
 	EXPORT_DEF=$(FINAL_DIR)/$(TOP).def EXPORT_DB=$(FINAL_DIR)/$(TOP).odb \
 	  openroad -no_init -exit flow/export.tcl > $(FINAL_DIR)/export.log 2>&1 || { tail -20 $(FINAL_DIR)/export.log; exit 1; }
 

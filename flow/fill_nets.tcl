@@ -1,9 +1,8 @@
-# Nets whose setup slack at the slow corner falls below FILL_KEEPOUT_SLACK when
-# the first fill's capacitance is added to the routed chip's parasitics (every
-# fill shape held at ground, as make fill-coupling bounds it). scripts/fill.py
-# then keeps the fill away from their wires. The slack of a net is the worst
-# slack of any path through one of its pins, so that every path under the
-# limit has all its nets listed.
+# Nets whose setup slack at the slow corner falls below FILL_KEEPOUT_SLACK with
+# the first fill extracted as grounded wires, as make check-fill-coupling
+# extracts the final layout. scripts/fill.py then keeps the fill away from
+# their wires. The slack of a net is the worst slack of any path through one
+# of its pins, so that every path under the limit has all its nets listed.
 source flow/util.tcl
 
 set mode $::env(MODE)
@@ -14,13 +13,13 @@ foreach lib $::env(SLOW_LIBS) {
 read_db [file join [stage_dir route] $::env(TOP).odb]
 read_constraints $mode
 set_propagated_clock [all_clocks]
-read_spef $::env(FILL_BOUND_SPEF)
+read_spef $::env(FILL_SPEF)
 report_parasitic_annotation
 
 set listed 0
 set worst ""
 set channel [open $::env(FILL_NETS).new w]
-puts $channel "# $mode, slow corner, setup slack below $limit ns with the fill's capacitance (bound)"
+puts $channel "# $mode, slow corner, setup slack below $limit ns with the first fill extracted"
 foreach net [get_nets *] {
   set slack ""
   foreach pin [get_pins -quiet -of_objects $net] {
