@@ -123,10 +123,12 @@ $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha
 	$(call run_timing,cts,placement)
 
 $(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/route.tcl flow/route_hold.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS) $(ROUTE_HOLD_TOOL_FILES))
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/route_setup.tcl flow/route_hold.tcl flow/timing.tcl $(SDC_FILES) $(LAYOUT_SCRIPTS) \
+	  $(ROUTE_HOLD_TOOL_FILES))
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(call run_layout,route)
+	$(call run_route_setup)
 	$(call run_route_hold)
 	$(call run_timing,route,extraction)
 

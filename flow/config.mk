@@ -113,6 +113,12 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# setup session after routing: capacitance unit of sign-off's slow corner, the
+# slack it aims for (sign-off read 0.15 ns less than the flow at the collars'
+# clock gates) and the least output slew of a driver that it upsizes
+export ROUTE_SETUP_C_UNIT = 1.12 PF
+export ROUTE_SETUP_MARGIN = 0.25
+export ROUTE_SETUP_SLEW = 0.3
 
 # final views
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \

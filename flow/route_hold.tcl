@@ -4,9 +4,11 @@ source flow/util.tcl
 # The route stage's session holds every mode, and there the scan modes' paths
 # between the link and core domains were timed with the functional clocks, so
 # hold misses of up to 0.19 ns at the fast corner went unrepaired. This session
-# holds only the shift mode at the fast corner, repairs hold there, and routes
-# the nets of the new buffers.
-foreach lib $::env(FAST_LIBS) {
+# holds only the shift mode at one corner (ROUTE_HOLD_CORNER), repairs hold
+# there, and routes the nets of the new buffers. It runs at the fast corner and
+# then at the slow one, where the inputs' tester budget meets the longest clock.
+set corner $::env(ROUTE_HOLD_CORNER)
+foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 set out [stage_dir route]
@@ -18,7 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 read_spef [file join $out $::env(TOP).spef]
-puts [format "scan shift hold at the fast corner before: %.3f ns" [sta::worst_slack -min]]
+puts [format "scan shift hold at the %s corner before: %.3f ns" $corner [sta::worst_slack -min]]
 
 # repair, moving only the new cells
 set block [ord::get_db_block]

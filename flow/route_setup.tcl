@@ -1,0 +1,139 @@
+source flow/util.tcl
+
+# Setup of the functional mode at the slow corner
+# The route stage repairs setup on its own extraction, which read up to 0.15 ns
+# more slack than sign-off's at the clock gates of the memory test collars, and
+# its repair takes back the upsizing that would cure them. This session reads
+# the route stage's parasitics with the capacitance unit of sign-off's slow
+# corner, and on every path under ROUTE_SETUP_MARGIN gives each driver whose
+# output slew is over ROUTE_SETUP_SLEW the next drive strength of its cell,
+# keeping the change only where the path gains.
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+set out [stage_dir route]
+read_db [file join $out $::env(TOP).odb]
+read_constraints func
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
+read_spef $::env(ROUTE_SETUP_SPEF)
+puts [format "func setup at the slow corner before: %.3f ns" [sta::worst_slack -max]]
+
+# next drive strength of the same cell, if any is allowed
+proc larger_cell {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells */${base}*] {
+    set name [get_name $cell]
+    if {![regexp "^${base}(\[0-9\]+)\$" $name -> other] || $other <= $size} {
+      continue
+    }
+    set allowed 1
+    foreach pattern $::env(DONT_USE) {
+      if {[string match $pattern $name]} {
+        set allowed 0
+      }
+    }
+    if {$allowed && ($best eq "" || $other < $best_size)} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
+# upsizing along the failing paths
+set changed {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set paths [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ROUTE_SETUP_MARGIN) -sort_by_slack]
+  set gained 0
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::env(ROUTE_SETUP_SLEW)} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set larger [larger_cell $master]
+      if {$larger eq ""} {
+        continue
+      }
+      set before [get_property $end slack_max]
+      replace_cell $cell $larger
+      if {[get_property $end slack_max] > $before + 0.001} {
+        lappend changed [get_full_name $cell]
+        incr gained
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+  puts [format "pass %d: %d cells upsized, func setup at the slow corner %.3f ns" $pass $gained [sta::worst_slack -max]]
+  if {$gained == 0} {
+    break
+  }
+}
+set changed [lsort -unique $changed]
+
+# the upsized cells are placed again, the others stay
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact -sorted $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the nets of the upsized cells are routed again
+set touched {}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "setup repair of func: [llength $changed] cells upsized, [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64
+
+# fillers and checks
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $out/placement.rpt
+detailed_route -check_only -output_drc $out/route_drc.rpt
+
+write_db $out/$::env(TOP).odb
+write_def $out/$::env(TOP).def
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $out/$::env(TOP).spef
