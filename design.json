@@ -87,7 +87,6 @@
       "+test=overflow",
       "+test=clusters",
       "+test=pressure",
-      "+test=bank",
       "+test=bist",
       "+test=bist_faults",
       "+test=spi",

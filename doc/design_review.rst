@@ -215,10 +215,10 @@ Second review
      - The clusterizer waits while the oldest entry is closed and drops a
        cluster only when the oldest entry is open and all 512 are in use.
      - ``test=clusters`` (800 isolated hits, an entry emptied in the step of
-       a start, early records with a full bank), ``test=bank`` (late events
-       at an idle clusterizer with a bank full of closed entries), the
-       clusterizer's unit bench (next row pair's words late into a bank held
-       at 1 to 3 free entries), model test of the wait rule
+       a start, early records with a full bank), ``test=overflow`` (case
+       bank: late events at an idle clusterizer with a bank full of closed
+       entries), the clusterizer's unit bench (next row pair's words late
+       into a bank held at 1 to 3 free entries), model test of the wait rule
      - pass; the bank decision is taken only for the step that commits next
        (``make unit-benches`` and the bench runs of the commit named in the
        README's targets table)

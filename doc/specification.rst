@@ -482,8 +482,25 @@ reason from a report, a review finding or a failing test.
 After the freeze
 ~~~~~~~~~~~~~~~~
 
-The RTL has not changed since the freeze. The flow, the limits and the
-constraints have:
+Each RTL change after the freeze mends a failing test:
+
+=================== ========================================== ==========================================
+Commit              Change                                     Failing test
+=================== ========================================== ==========================================
+14cb316             RTL assertions held off while their        assertions fired at time 0 from a random
+                    domain's reset is asserted                 start
+e836a55             pixel bank decision taken only while the   case bank of ``test=overflow`` and the
+                    window holds the step that commits next    clusterizer's unit bench: a start dropped
+                                                               with the oldest entry closed, or an entry
+                                                               reserved and never written
+886dda1             framer's tick delay cleared by the core    ``release_phase_tb``: words one link cycle
+                    reset, link period count starting at 1     late after one release phase in three
+b829969             BIST status bits changed one at a time,    ``bist_status_tb``: a failing run read 010
+                    16 cycles apart, busy shown only without   at the first capture that showed done
+                    done and fail only with it
+=================== ========================================== ==========================================
+
+The flow, the limits and the constraints have changed as well:
 
 =================== ========================================== ==========================================
 Commit              Change                                     Effect
@@ -504,7 +521,5 @@ e46ac7f             equivalence in two proofs, RTL to          both pass, in abo
 a00d973             routing-layer check of the routed DEF      not yet in a recorded run
 =================== ========================================== ==========================================
 
-The design is not signed off. On the layout of commit 826a9e6 every mode
-closes at both corners and LVS passes, while nine fill and density rules of
-DRC fail, and the macro power check stands in for the power run's macro
-figure (``signoff/pending``).
+The sign-off state of the present layout is given in the README, with its
+run records.

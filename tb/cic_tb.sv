@@ -692,14 +692,14 @@ module cic_tb;
   // pads at most 256 words after it enters the output buffer, and the full event has 240 strip words,
   // so its first pixel entry is freed no earlier than 16 words before its header leaves. A late event
   // whose frames end 256 cycles before that header therefore finds the full event's entries in the bank.
-  task automatic run_bank();
+  // The bank case must be the last case played.
+  task automatic check_bank(int slot);
     int full_tag;
     int late_tag;
     bit found;
     real margin;
 
-    run_case_test();
-    for (int late = 2; late < case_triggers[0]; late += 3) begin
+    for (int late = 2; late < case_triggers[slot]; late += 3) begin
       full_tag = case_first_tag + late - 1;
       late_tag = case_first_tag + late;
       found = 0;
@@ -1315,7 +1315,8 @@ module cic_tb;
     join_none
 
     case (test_name)
-      "workload", "random", "bursts", "overflow", "bist", "bank": case_names.push_back(test_name);
+      "workload", "random", "bursts", "bist": case_names.push_back(test_name);
+      "overflow": case_names = '{"overflow", "bank"};
       "clusters": case_names = '{"clusters", "edges"};
       "pressure": case_names = '{"readers", "labels"};
       "tap": case_names.push_back("edges");
@@ -1352,8 +1353,11 @@ module cic_tb;
     if (loaded) begin
       case (test_name)
         "workload": run_workload();
-        "random", "bursts", "overflow": run_case_test();
-        "bank": run_bank();
+        "random", "bursts": run_case_test();
+        "overflow": begin
+          run_two_cases();
+          check_bank(1);
+        end
         "clusters", "pressure": run_two_cases();
         "bist": run_bist_test();
         "bist_faults": begin
