@@ -119,6 +119,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ROUTE_SETUP_C_UNIT = 1.12 PF
 export ROUTE_SETUP_MARGIN = 0.25
 export ROUTE_SETUP_SLEW = 0.3
+# the falling-edge port registers of the core clock are brought within this of
+# the rising ones' mean arrival by clock buffers of this cell
+export ROUTE_PORT_CLOCK_GAP = 0.05
+export ROUTE_PORT_CLOCK_BUFFER = sg13g2_buf_2
 
 # final views
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \

@@ -51,9 +51,85 @@ proc larger_cell {master} {
 set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
+set changed {}
+
+# falling-edge port registers
+# Sign-off holds the core clock's registers on port paths within 0.5 ns of
+# their mean arrival. The tree stage feeds the core clock's inverters for the
+# whole clock's capture latency, which after routing left the framer's
+# falling-edge output registers 0.6 ns before the others, so buffers go in
+# front of their clock pins until they are within ROUTE_PORT_CLOCK_GAP.
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+set budget_ports {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set is_clock 0
+  foreach clock [all_clocks] {
+    if {[get_full_name $port] in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+      set is_clock 1
+    }
+  }
+  if {!$is_clock} {
+    lappend budget_ports $port
+  }
+}
+set falling_names [lmap cell [all_registers -fall_clock core_clk -edge_triggered -cells] {get_full_name $cell}]
+set rising_names [lmap cell [all_registers -rise_clock core_clk -edge_triggered -cells] {get_full_name $cell}]
+set rising_pins {}
+set falling_pins {}
+foreach pin [concat [get_fanout -from $budget_ports -endpoints_only -trace_arcs enabled] \
+  [get_fanin -to $budget_ports -startpoints_only -trace_arcs enabled]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || ![get_property $cell is_sequential]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+  if {$name in $falling_names} {
+    lappend falling_pins $clock_pin
+  } elseif {$name in $rising_names} {
+    lappend rising_pins $clock_pin
+  }
+}
+set falling_pins [lsort -unique $falling_pins]
+set rising_pins [lsort -unique $rising_pins]
+proc mean_arrival {pins offset} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] - $offset}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {[llength $falling_pins] && [llength $rising_pins]} {
+  for {set step 0} {$step < 3} {incr step} {
+    set rising [mean_arrival $rising_pins 0.0]
+    set falling [mean_arrival $falling_pins $half_period]
+    puts [format "core clock port registers: %d rising at %.3f ns, %d falling at %.3f ns" \
+      [llength $rising_pins] $rising [llength $falling_pins] $falling]
+    if {$falling >= $rising - $::env(ROUTE_PORT_CLOCK_GAP)} {
+      break
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    set by_net {}
+    foreach pin $falling_pins {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $by_net {
+      insert_buffer -buffer_cell $::env(ROUTE_PORT_CLOCK_BUFFER) -load_pins $pins \
+        -buffer_name port_clock_buf -net_name port_clock_net
+    }
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        lappend changed [$inst getName]
+      }
+    }
+  }
+}
+set port_buffers [llength $changed]
 
 # upsizing along the failing paths
-set changed {}
 for {set pass 0} {$pass < 4} {incr pass} {
   set paths [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $::env(ROUTE_SETUP_MARGIN) -sort_by_slack]
@@ -120,7 +196,7 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "setup repair of func: [llength $changed] cells upsized, [llength $touched] nets routed again"
+puts "setup repair of func: $port_buffers port clock buffers, [expr {[llength $changed] - $port_buffers}] cells upsized, [llength $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64
 
