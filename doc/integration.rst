@@ -5,8 +5,8 @@ Bensheim-CIC is a flat die of 2,755.62 um square in IHP SG13G2 with 80 pads.
 The module's link chip supplies the 120 MHz clock, the reset and the
 trigger. The chip clocks the eight front ends through ``fe_clk_o``, receives
 their frames on ``link_i`` and sends the event data to the link chip on eight
-DDR lines with ``dclk_o``. Release 1.3 is commit 2b1dfaa, and its figures
-are given in the README and the release note (``runs/release_1.3.rst``).
+DDR lines with ``dclk_o``. The figures of the present layout are given in
+the README and its run record (``runs/rtl_repairs.rst``).
 
 Pads and package
 ----------------
@@ -184,19 +184,18 @@ Estimated and unchecked
 * Sign-off's extracted timing does not see the metal fill, which the GDS
   alone holds. The project's check extracts the final layout again with the
   router's extractor and every fill shape as a grounded wire, and times every
-  mode with it. On release 1.3 register setup at the slow corner keeps
-  +0.090 ns and hold +0.088 ns (``make check-fill-coupling``,
-  ``runs/fill_extraction.rst``, ``runs/release_1.3.rst``). Grounded fill errs
-  high, and the router's extractor reads about 1% more capacitance than
-  sign-off's. The check itself fails on one clock leaf buffer that has no
-  load and so no parasitics.
-* The kit's extra DRC rules ran on the released GDS beside the release
-  sign-off. Every table of the metal, via and fill rules gave 0 markers, and
-  the table of the front-end rules (wells, active, poly, implants, contacts,
-  seal ring, pads) was killed for memory after 23 minutes, so those rules
-  are unchecked on this GDS (``runs/release_1.3.rst``). Sign-off notes 976
-  markers of the kit's bond pad against its I/O cell and does not count them.
-* At the slow corner ``fe_clk_o`` is high for 11.44 ns at its pin, not the
+  mode with it. On the present layout register setup at the slow corner
+  keeps +0.006 ns and hold +0.113 ns (``make check-fill-coupling``,
+  ``runs/fill_extraction.rst``, ``runs/rtl_repairs.rst``). Grounded fill
+  errs high, and the router's extractor reads about 1% more capacitance than
+  sign-off's.
+* The kit's extra DRC rules were not run on the present GDS, since a
+  sign-off run with the release bars leaves them out at this size. On the
+  release 1.3 GDS every table of the metal, via and fill rules gave 0
+  markers, and the table of the front-end rules (wells, active, poly,
+  implants, contacts, seal ring, pads) was killed for memory
+  (``runs/release_1.3.rst``).
+* At the slow corner ``fe_clk_o`` is high for 11.23 ns at its pin, not the
   12.5 ns of the divider. On release 1.2 (10.59 ns) the cause was traced: the
   rise passed three more buffers than the fall, and the output pad rises more
   slowly than it falls. The interface gives no tolerance for the high phase,
