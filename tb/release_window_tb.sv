@@ -2,7 +2,7 @@ module release_window_tb;
 
   localparam realtime PERIOD = 8.333;
   localparam realtime CLK_HIGH = 4.166;
-  localparam realtime START_TIME = 0.5;
+  localparam realtime CLOCK_KNOWN = 20.0;
   localparam realtime CLOCK_START = 50.0;
   localparam realtime WINDOW_EARLY = 2.0;
   localparam realtime WINDOW_LATE = PERIOD - 2.0;
@@ -26,12 +26,14 @@ module release_window_tb;
   // the fall comes from the divider's falling-edge register, so its delay differs from the rise's
   localparam realtime FALL_TOLERANCE = 1.0;
 
-  logic clk = 1'b0;
+  logic clk = 1'bx;
+  logic tck = 1'bx;
+  logic spi_clk = 1'bx;
   logic mclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic trst_n = 1'b1;
-  logic cs_n = 1'b0;
-  logic test_mode = 1'b1;
+  logic rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic cs_n = 1'b1;
+  logic test_mode = 1'b0;
   logic trig = 1'b0;
 
   wire       fe_clk;
@@ -40,7 +42,7 @@ module release_window_tb;
   wire       miso;
   wire       tdo;
 
-  // quiet links and SPI, the TAP held in reset, scan enable low
+  // quiet links and SPI, both resets asserted from the start, the TAP held in reset, scan enable low
   cic_chip dut (
     .clk_i      (clk),
     .rst_ni     (rst_n),
@@ -49,11 +51,11 @@ module release_window_tb;
     .fe_clk_o   (fe_clk),
     .dout_o     (dout),
     .dclk_o     (dclk),
-    .spi_sclk_i (1'b0),
+    .spi_sclk_i (spi_clk),
     .spi_cs_ni  (cs_n),
     .spi_mosi_i (1'b0),
     .spi_miso_o (miso),
-    .tck_i      (1'b0),
+    .tck_i      (tck),
     .tms_i      (1'b1),
     .tdi_i      (1'b0),
     .trst_ni    (trst_n),
@@ -66,12 +68,21 @@ module release_window_tb;
   // trigger port register of the event controller is read by its netlist name.
   wire trigger_q = dut.\u_core.u_event_ctrl.trig_q$_DFF_PP0_ .Q;
 
-  // Rising edge n of clk_i, every third one a machine clock edge. clk_i starts once
-  // the fall of the resets and of test mode has settled in the netlist, because a
-  // flop whose start state changes at a clock edge reports a violation.
+  // Rising edge n of clk_i, every third one a machine clock edge.
+  // The clock pads stay unknown until every other input has settled through
+  // the pads and the buffer trees. A register's clock pin then leaves the
+  // unknown state after its data, enable and reset pins, so the start-up of the
+  // four-state netlist puts no edge inside a setup or hold window.
   function automatic realtime edge_time(int edge_number);
     return CLOCK_START + edge_number * PERIOD;
   endfunction
+
+  initial begin
+    #(CLOCK_KNOWN);
+    clk = 1'b0;
+    tck = 1'b0;
+    spi_clk = 1'b0;
+  end
 
   always begin
     for (int edge_number = 0;; edge_number++) begin
@@ -115,19 +126,12 @@ module release_window_tb;
   always @(posedge rst_n)
     release_seen = $realtime;
 
-  // Until the resets fall, test mode holds the internal resets inactive and
-  // spi_cs_ni is low, so they fall from a known level.
   initial begin
     void'($value$plusargs("release_ns=%f", release_delay));
     r0 = 3 * RESET_LINK_CYCLES + 3;
     release_time = edge_time(r0 - 1) + release_delay;
     $display("R0 is clk_i edge %0d at %0.3f ns, release planned at %0.3f ns, %0.3f ns after edge %0d", r0,
              edge_time(r0), release_time, release_delay, r0 - 1);
-    #(START_TIME);
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    test_mode = 1'b0;
-    cs_n = 1'b1;
     #(release_time - $realtime);
     rst_n = 1'b1;
   end

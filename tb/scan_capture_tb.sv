@@ -3,11 +3,14 @@ module scan_capture_tb;
   localparam realtime PERIOD = 40.0;
   localparam realtime INPUT_DELAY = 16.0;
   localparam realtime STROBE_TIME = PERIOD - 16.0;
+  localparam realtime CLOCK_KNOWN = 10.0;
   localparam int CHAINS = 8;
   localparam int MARGIN = 64;
   localparam int REPORTS = 5;
 
-  logic clk = 1'b0;
+  logic clk = 1'bx;
+  logic tck = 1'bx;
+  logic spi_clk = 1'bx;
   logic scan_en = 1'b1;
   logic trig = 1'b0;
   logic spi_mosi = 1'b0;
@@ -28,11 +31,11 @@ module scan_capture_tb;
     .fe_clk_o   (fe_clk),
     .dout_o     (dout),
     .dclk_o     (dclk),
-    .spi_sclk_i (1'b0),
+    .spi_sclk_i (spi_clk),
     .spi_cs_ni  (1'b1),
     .spi_mosi_i (spi_mosi),
     .spi_miso_o (miso),
-    .tck_i      (1'b0),
+    .tck_i      (tck),
     .tms_i      (1'b1),
     .tdi_i      (1'b0),
     .trst_ni    (1'b0),
@@ -42,6 +45,17 @@ module scan_capture_tb;
   );
 
   // scan clock
+  // The clock pads stay unknown until every other input has settled through
+  // the pads and the buffer trees. A register's clock pin then leaves the
+  // unknown state after its data, enable and reset pins, so the start-up of the
+  // four-state netlist puts no edge inside a setup or hold window.
+  initial begin
+    #(CLOCK_KNOWN);
+    clk = 1'b0;
+    tck = 1'b0;
+    spi_clk = 1'b0;
+  end
+
   always begin
     #(PERIOD / 2.0);
     clk = 1'b1;
