@@ -123,6 +123,12 @@ export ROUTE_SETUP_SLEW = 0.3
 # the rising ones' mean arrival by clock buffers of this cell
 export ROUTE_PORT_CLOCK_GAP = 0.05
 export ROUTE_PORT_CLOCK_BUFFER = sg13g2_buf_2
+# the forwarded clocks whose high phase is brought within this of half their
+# period by delay cells, the first cell inserted and the smaller ones it may
+# give way to
+export ROUTE_DUTY_PORTS = fe_clk_o
+export ROUTE_DUTY_TOLERANCE = 0.15
+export ROUTE_DUTY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 
 # final views
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \

@@ -129,6 +129,64 @@ if {[llength $falling_pins] && [llength $rising_pins]} {
 }
 set port_buffers [llength $changed]
 
+# duty of the forwarded clocks
+# fe_clk_o rises from the divider's rising-edge register, deep in the core
+# clock's tree behind a repair buffer, and falls from its falling-edge register
+# on a short inverter branch, and its pad rises more slowly than it falls.
+# Delay cells between the falling-edge register and the gate that joins the
+# two move only the fall, until the high phase is within ROUTE_DUTY_TOLERANCE
+# of half the period. The link clock's fall moves with it and opens only the
+# scan lockup latches.
+proc high_phase {port} {
+  return [expr {[get_property $port arrival_max_fall] - [get_property $port arrival_max_rise]}]
+}
+set duty_cells 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_full_name $source] ni $::env(ROUTE_DUTY_PORTS)} {
+      continue
+    }
+    set ideal [expr {[get_property $clock period] / 2.0}]
+    set join_pins {}
+    foreach pin [get_fanin -to $source -startpoints_only -trace_arcs all] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_full_name $cell] ni $falling_names} {
+        continue
+      }
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set reached [lmap end [get_fanout -from $load -trace_arcs all -endpoints_only] {get_full_name $end}]
+        if {[get_full_name $source] in $reached} {
+          lappend join_pins $load
+        }
+      }
+    }
+    if {[llength $join_pins] != 1} {
+      puts "forwarded clock [get_full_name $source]: [llength $join_pins] falling-edge joins, left as it is"
+      continue
+    }
+    set join_pin [lindex $join_pins 0]
+    for {set step 0} {$step < 6} {incr step} {
+      set high [high_phase $source]
+      puts [format "forwarded clock %s: high phase %.3f ns of %.3f" [get_full_name $source] $high $ideal]
+      if {$high >= $ideal - $::env(ROUTE_DUTY_TOLERANCE)} {
+        break
+      }
+      insert_buffer -buffer_cell [lindex $::env(ROUTE_DUTY_CELLS) 0] -load_pins $join_pin \
+        -buffer_name duty_delay -net_name duty_net
+      set delay_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $join_pin] -filter "direction == output"]]
+      lappend changed [get_full_name $delay_cell]
+      incr duty_cells
+      foreach smaller [lrange $::env(ROUTE_DUTY_CELLS) 1 end] {
+        if {[high_phase $source] <= $ideal + $::env(ROUTE_DUTY_TOLERANCE)} {
+          break
+        }
+        replace_cell $delay_cell $smaller
+      }
+    }
+  }
+}
+
 # upsizing along the failing paths
 for {set pass 0} {$pass < 4} {incr pass} {
   set paths [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -196,7 +254,7 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "setup repair of func: $port_buffers port clock buffers, [expr {[llength $changed] - $port_buffers}] cells upsized, [llength $touched] nets routed again"
+puts "setup repair of func: $port_buffers port clock buffers, $duty_cells duty delay cells, [expr {[llength $changed] - $port_buffers - $duty_cells}] cells upsized, [llength $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64
 
