@@ -6,7 +6,8 @@ The module's link chip supplies the 120 MHz clock, the reset and the
 trigger. The chip clocks the eight front ends through ``fe_clk_o``, receives
 their frames on ``link_i`` and sends the event data to the link chip on eight
 DDR lines with ``dclk_o``. The figures of the present layout are given in
-the README and its run record (``runs/rtl_repairs.rst``).
+the README and its run records (``runs/rtl_repairs.rst``,
+``runs/start_and_duty.rst``).
 
 Pads and package
 ----------------
@@ -186,7 +187,7 @@ Estimated and unchecked
   router's extractor and every fill shape as a grounded wire, and times every
   mode with it. On the present layout register setup at the slow corner
   keeps +0.006 ns and hold +0.113 ns (``make check-fill-coupling``,
-  ``runs/fill_extraction.rst``, ``runs/rtl_repairs.rst``). Grounded fill
+  ``runs/fill_extraction.rst``, ``runs/start_and_duty.rst``). Grounded fill
   errs high, and the router's extractor reads about 1% more capacitance than
   sign-off's.
 * The kit's extra DRC rules were not run on the present GDS, since a
@@ -195,11 +196,10 @@ Estimated and unchecked
   markers, and the table of the front-end rules (wells, active, poly,
   implants, contacts, seal ring, pads) was killed for memory
   (``runs/release_1.3.rst``).
-* At the slow corner ``fe_clk_o`` is high for 11.23 ns at its pin, not the
-  12.5 ns of the divider. On release 1.2 (10.59 ns) the cause was traced: the
-  rise passed three more buffers than the fall, and the output pad rises more
-  slowly than it falls. The interface gives no tolerance for the high phase,
-  and no timing check holds it.
+* ``fe_clk_o`` is high for 12.75 ns at its pin at the slow corner and
+  12.78 ns at the fast one, in the release window runs on the routed netlist
+  (``runs/start_and_duty.rst``). The route stage holds it near 12.5 ns in
+  its own timing. No sign-off check holds the high phase.
 * The currents are the analysis's total power divided by 1.2 V. How much of
   it is the pad cells' own draw was not examined, and the drop analysis
   leaves the pads' current out.

@@ -8,7 +8,7 @@ placement. Overflow and DRC are counted once the flow routes.
 ``signoff.csv`` holds the figures that ``signoff run signoff/cic.toml
 --record`` wrote, with ``--only`` on the checks that give them (bench, size,
 placement, routing, exceptions, sdc, constrained, slack, power and clocks),
-on the layout of commit 686c946 (``rtl_repairs``).
+on the layout of commit 5106833 (``start_and_duty``).
 
 The records ``bench_weaknesses``, ``bist_faults``, ``netlist_results``,
 ``views`` and ``fill_klayout`` were made while their changes were developed
@@ -56,6 +56,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 `release_1.3`_                sign-off, release  0.000     0.000      0.099    0        0     2,029.86 um, 55.88%   72,316
 `rtl_repairs`_, first layout  sign-off, failed   -0.159               -0.004   0        0     2,029.86 um, 55.80%   72,339
 `rtl_repairs`_                sign-off, release  0.000     0.000      0.112    0        0     2,029.86 um, 55.80%   72,339
+`start_and_duty`_             sign-off, release  0.000     0.000      0.112    0        0     2,029.86 um, 55.80%   72,339
 ============================= ================== ========= ========== ======== ======== ===== ===================== =======
 
 .. _floorplan_east_stack: floorplan_east_stack.rst
@@ -64,6 +65,7 @@ Run                           Stage reached      WNS       TNS        Hold     O
 .. _release_1.2: release_1.2.rst
 .. _release_1.3: release_1.3.rst
 .. _rtl_repairs: rtl_repairs.rst
+.. _start_and_duty: start_and_duty.rst
 .. _release_window: release_window.rst
 .. _fill_extraction: fill_extraction.rst
 .. _constraint_check: constraint_check.rst
